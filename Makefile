@@ -1,0 +1,126 @@
+# Palomar-FEXT implementation
+
+DESIGN := fext
+THREADS := 8
+BUILD := build/$(DESIGN)
+RTL ?= rtl/fext_pkg.sv $(filter-out rtl/fext_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC ?= constraints/fext_func.sdc
+SHIFT_SDC ?= constraints/fext_shift.sdc
+CFG := flow/fext.cfg.tcl
+
+include tools/tools.mk
+
+export FLOW_CFG := $(CFG)
+export FLOW_THREADS := $(THREADS)
+export FLOW_SDC := $(FUNC_SDC)
+export FLOW_BUILD := $(BUILD)
+export FLOW_RTL := $(RTL)
+
+SYNTH_NETLIST := $(BUILD)/1_synth.v
+FLOORPLAN_DB := $(BUILD)/2_floorplan.odb
+GPLACE_DB := $(BUILD)/3_gplace.odb
+PLACE_DB := $(BUILD)/4_place.odb
+PICTURE := $(BUILD)/4_place.png
+
+.PHONY: all synth floorplan gplace place picture ci-flow check-floorplan check-floorplan-cases cts route gds signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DB)
+gplace: $(GPLACE_DB)
+place: $(PLACE_DB)
+picture: $(PICTURE)
+
+$(BUILD):
+	mkdir -p $@
+
+# Content keys: each stage reruns only when the text of its inputs, settings or tool changes.
+# A key file is rewritten only when its sum differs, so its time stamp follows the content.
+define content_key
+	@{ echo "$(2)"; cat $(1) | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+$(BUILD)/synth.key: $(RTL) $(FUNC_SDC) $(CFG) tools/synth.tcl FORCE | $(BUILD)
+	$(call content_key,$(RTL) $(FUNC_SDC) $(CFG) tools/synth.tcl,$(SYNTH_VERSION) $(RTL))
+
+$(BUILD)/floorplan.key: $(SYNTH_NETLIST) $(FUNC_SDC) $(CFG) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl FORCE
+	$(call content_key,$(filter-out FORCE,$^),$(PNR_VERSION))
+
+$(BUILD)/gplace.key: $(FLOORPLAN_DB) $(FUNC_SDC) $(CFG) flow/setup.tcl flow/gplace.tcl flow/pins.tcl flow/scan.tcl FORCE
+	$(call content_key,$(filter-out FORCE,$^),$(PNR_VERSION))
+
+$(BUILD)/place.key: $(GPLACE_DB) $(FUNC_SDC) $(CFG) flow/setup.tcl flow/place.tcl FORCE
+	$(call content_key,$(filter-out FORCE,$^),$(PNR_VERSION))
+
+$(BUILD)/picture.key: $(PLACE_DB) flow/picture.tcl FORCE
+	$(call content_key,$(filter-out FORCE,$^),openroad)
+
+# Synthesis
+$(SYNTH_NETLIST): $(BUILD)/synth.key
+	@echo "Synthesizing $(DESIGN)"
+	FLOW_NETLIST=$@ $(SYNTHESIZE) > $(BUILD)/1_synth.log 2>&1 || { tail -20 $(BUILD)/1_synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(BUILD)/1_synth.log
+
+# Floorplan, grid and scan flops
+$(FLOORPLAN_DB): $(BUILD)/floorplan.key
+	@echo "Floorplan of $(DESIGN)"
+	$(LAYOUT) -log $(BUILD)/2_floorplan.log flow/floorplan.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/2_floorplan.log; exit 1; }
+
+# First global placement and scan stitching
+$(GPLACE_DB): $(BUILD)/gplace.key
+	@echo "Global placement of $(DESIGN)"
+	$(LAYOUT) -log $(BUILD)/3_gplace.log flow/gplace.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/3_gplace.log; exit 1; }
+
+# Repair and detailed placement
+$(PLACE_DB): $(BUILD)/place.key
+	@echo "Detailed placement of $(DESIGN)"
+	$(LAYOUT) -log $(BUILD)/4_place.log flow/place.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/4_place.log; exit 1; }
+
+$(PICTURE): $(BUILD)/picture.key
+	@echo "Picture of $(DESIGN)"
+	$(VIEWER) -log $(BUILD)/4_picture.log flow/picture.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/4_picture.log; exit 1; }
+
+# Checks of the placed design
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config $(CFG) \
+  --floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/3_gplace.def
+
+check-floorplan: $(GPLACE_DB)
+	$(CHECK_FLOORPLAN)
+
+# Each case edits the placed DEF into a bad layout that the check must reject.
+FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_*.sed))
+
+check-floorplan-cases: $(GPLACE_DB)
+	@for recipe in $(FLOORPLAN_CASES); do \
+	  name=$$(basename $$recipe .sed); \
+	  sed -f $$recipe $(BUILD)/3_gplace.def > $(BUILD)/$$name.def; \
+	  if cmp -s $(BUILD)/3_gplace.def $(BUILD)/$$name.def; then echo "$$name: the recipe changed nothing"; exit 1; fi; \
+	  if $(CHECK_FLOORPLAN:$(BUILD)/3_gplace.def=$(BUILD)/$$name.def) > $(BUILD)/$$name.log; then \
+	    echo "$$name: accepted, but must fail"; exit 1; \
+	  fi; \
+	  echo "$$name: rejected as it must be"; grep FAIL $(BUILD)/$$name.log | head -3; \
+	done
+
+ci-flow: $(GPLACE_DB) $(SHIFT_SDC)
+	@echo "Checking constraints, macros and supplies of $(DESIGN) in functional mode"
+	FLOW_MODE=func $(LAYOUT) -log $(BUILD)/ci_func.log flow/ci_checks.tcl > $(BUILD)/ci_func.out 2>&1 || \
+	  { grep -E '^(FAIL|CI checks)' $(BUILD)/ci_func.out; exit 1; }
+	@grep -E '^(check_setup|Constraint|Macros|Supply|CI checks)' $(BUILD)/ci_func.out
+	@echo "Checking constraints of $(DESIGN) in shift mode"
+	FLOW_MODE=shift FLOW_SDC=$(SHIFT_SDC) $(LAYOUT) -log $(BUILD)/ci_shift.log flow/ci_checks.tcl > $(BUILD)/ci_shift.out 2>&1 || \
+	  { grep -E '^(FAIL|CI checks)' $(BUILD)/ci_shift.out; exit 1; }
+	@grep -E '^(check_setup|Constraint|CI checks)' $(BUILD)/ci_shift.out
+	@echo "Checking floorplan and scan of $(DESIGN)"
+	$(CHECK_FLOORPLAN)
+
+cts route gds signoff:
+	@echo "$@: not yet implemented"
+	@exit 1
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,58 @@
+# Palomar-FEXT flow settings
+
+# Design and kit
+set cfg(top) fext
+set cfg(platform) [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
+set cfg(corner) SS
+set cfg(flavours) {R L}
+set cfg(site) asap7sc7p5t
+set cfg(macros) {fakeram_32x46 fakeregfile_32x46 fakeregfile_64x64}
+
+# Synthesis
+# Flops with no scan twin are barred, so that every register maps to DFFHQNx1 or DFFHQNx2,
+# which the scan step replaces by SDFHx1.
+set cfg(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx3* DFFL* DHL* DLL* ICGx*DC* DFF*_ASAP7_75t_L ICG*_ASAP7_75t_L}
+
+# Clock cells
+# The RTL places kit cells only inside the clock gate, clock mux and clock delay wrappers,
+# so synthesis keeps every placed kit cell, and layout keeps them by instance name.
+set cfg(keep_cells) {*_ASAP7_75t_*}
+set cfg(clock_cells) {*.u_icg *.u_mux *.u_sel_inv *.u_delay}
+
+# Floorplan
+set cfg(utilization) 0.53
+set cfg(aspect) 1.6
+set cfg(core_margin) 2.0
+set cfg(pin_keepout) 5.0
+set cfg(channel) 2.0
+set cfg(row_halo) 1.0
+set cfg(tap_cell) TAPCELL_ASAP7_75t_R
+set cfg(tap_distance) 25
+set cfg(pin_layer_h) M4
+set cfg(pin_layer_v) M5
+set cfg(min_layer) M1
+set cfg(max_layer) M7
+
+# Power grid
+set cfg(rail_width) 0.018
+set cfg(m5_width) 0.12
+set cfg(m5_pitch) 10.8
+set cfg(m6_width) 0.288
+set cfg(m6_pitch) 10.8
+set cfg(m7_width) 0.544
+set cfg(m7_pitch) 21.6
+set cfg(macro_m5_width) 0.12
+set cfg(macro_m5_pitch) 2.16
+set cfg(m6_m7_cut_pitch) {0.078 0.078}
+
+# Scan
+set cfg(scan_chains) 16
+set cfg(scan_cell) SDFHx1_ASAP7_75t_R
+set cfg(lockup_cell) DLLx1_ASAP7_75t_R
+set cfg(scan_flops) {DFFHQNx1_ASAP7_75t_* DFFHQNx2_ASAP7_75t_* DFFHQx4_ASAP7_75t_*}
+set cfg(unscanned) {u_clkgen.* u_rstgen.* *clock_mux*}
+set cfg(sync_first) {*.meta*}
+
+# Placement
+set cfg(place_density) 0.70
+set cfg(repair_dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx3* DFFL* DHL* ICGx*DC*}
