@@ -12,8 +12,8 @@ package fext_pkg;
   localparam int TW = 24;
   localparam int ESTW = 10;
   // engine and line timing
-  localparam int FWD_LAT = 16;
-  localparam int INV_LAT = 16;
+  localparam int FWD_LAT = 13;
+  localparam int INV_LAT = 15;
   localparam int FRAME_OFFSET_QTR = 23;
   localparam int EST_DELAY_QTR = 66;
   // job types
