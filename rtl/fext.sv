@@ -41,6 +41,7 @@ module fext
   logic root_in_reset;
   logic ph_half;
   logic ph_qtr;
+  logic half_edge;
 
   fext_clkgen u_clkgen (
     .clk_root  (clk_root),
@@ -78,7 +79,8 @@ module fext
     .rst_half (rst_half),
     .rst_qtr  (rst_qtr),
     .ph_half  (ph_half),
-    .ph_qtr   (ph_qtr)
+    .ph_qtr   (ph_qtr),
+    .half_edge (half_edge)
   );
 
   // clock gates
@@ -194,6 +196,7 @@ module fext
   );
 
   // sequencer
+  logic [NUM_BANKS-1:0] rd_valid;
   logic [3:0]  cfg_step;
   logic [3:0]  cfg_leak;
   logic [11:0] cfg_freeze;
@@ -222,6 +225,7 @@ module fext
     .clk             (root_clk),
     .rst             (rst_root),
     .ph_half         (ph_half),
+    .half_edge       (half_edge),
     .frame_start_q   (frame_start_q),
     .frame_restart_q (frame_restart_q),
     .frame_half_q    (frame_half_q),
@@ -247,6 +251,7 @@ module fext
     .round_term      (round_term),
     .y_tag           (y_tag),
     .bank_busy       (bank_busy),
+    .bank_rd_valid   (rd_valid),
     .bank_clk_en     (bank_clk_en),
     .fwd_clk_en      (fwd_clk_en),
     .inv_clk_en      (inv_clk_en),
@@ -404,6 +409,7 @@ module fext
     .clk          (root_clk),
     .rst          (rst_root),
     .ph_half      (ph_half),
+    .half_edge    (half_edge),
     .fwd_valid    (fwd_valid),
     .fwd_type     (fwd_type),
     .fwd_index    (fwd_index),
@@ -445,7 +451,6 @@ module fext
   );
 
   // banks
-  logic [NUM_BANKS-1:0] rd_valid;
   logic [3:0]           rd_term;
   logic [1:0]           rd_bin;
   logic [NUM_BANKS-1:0] rd_done;
