@@ -55,18 +55,79 @@ module fext_fwd_xform
   localparam int ST_OUT = ST_CORE_OUT + 6;
   localparam int DEPTH = ST_OUT;
 
-  // Sequence command jobs
+  // Hold the window taps until the engine is free
+  logic                 win_pending;
+  logic [3:0]           win_hold_tag;
+  logic signed [IW-1:0] win_hold [16];
+
+  always_ff @(posedge clk) begin
+    if (win_valid && !win_part[1]) begin
+      for (int i = 0; i < 8; i++) begin
+        win_hold[{win_part[0], 3'(i)}] <= win_tap[i];
+      end
+    end
+  end
+
+  // Queue one command that meets a running job
+  logic       queue_valid;
+  logic [1:0] queue_type;
+  logic [1:0] queue_index;
+  logic [3:0] queue_tag;
   logic       job_active;
   logic [1:0] job_count;
   logic [1:0] job_type;
   logic [1:0] job_index;
   logic [3:0] job_tag;
+  logic       free_next;
+  logic       start_queue;
+  logic       start_cmd;
+  logic       start_win;
 
+  assign free_next = !job_active || (job_count == 2'd3);
+  assign start_queue = free_next && queue_valid;
+  assign start_cmd = free_next && !queue_valid && cmd_valid;
+  assign start_win = free_next && !queue_valid && !cmd_valid && win_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_valid <= 1'b0;
+    end else if (cmd_valid && !start_cmd) begin
+      queue_valid <= 1'b1;
+    end else if (start_queue) begin
+      queue_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_valid && !start_cmd) begin
+      queue_type <= cmd_type;
+      queue_index <= cmd_index;
+      queue_tag <= cmd_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      win_pending <= 1'b0;
+    end else if (win_valid && (win_part == 2'd1)) begin
+      win_pending <= 1'b1;
+    end else if (start_win) begin
+      win_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (win_valid && (win_part == 2'd0)) begin
+      win_hold_tag <= win_tag;
+    end
+  end
+
+  // Sequence jobs, queued commands first and the window last
   always_ff @(posedge clk) begin
     if (rst) begin
       job_active <= 1'b0;
       job_count <= 2'd0;
-    end else if (cmd_valid) begin
+    end else if (start_queue || start_cmd || start_win) begin
       job_active <= 1'b1;
       job_count <= 2'd0;
     end else begin
@@ -82,10 +143,18 @@ module fext_fwd_xform
       job_type <= JOB_DEC;
       job_index <= 2'd0;
       job_tag <= 4'd0;
-    end else if (cmd_valid) begin
+    end else if (start_queue) begin
+      job_type <= queue_type;
+      job_index <= queue_index;
+      job_tag <= queue_tag;
+    end else if (start_cmd) begin
       job_type <= cmd_type;
       job_index <= cmd_index;
       job_tag <= cmd_tag;
+    end else if (start_win) begin
+      job_type <= JOB_WIN;
+      job_index <= 2'd0;
+      job_tag <= win_hold_tag;
     end
   end
 
@@ -153,13 +222,17 @@ module fext_fwd_xform
   logic [1:0]           in_cycle;
   logic signed [IW-1:0] sample [8];
 
-  assign in_valid = win_valid || job_active;
-  assign in_cycle = win_valid ? win_part : job_count;
+  assign in_valid = job_active;
+  assign in_cycle = job_count;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      if (win_valid) begin
-        sample[i] = win_tap[i];
+      if (job_type == JOB_WIN) begin
+        if (job_count[1]) begin
+          sample[i] = '0;
+        end else begin
+          sample[i] = win_hold[{job_count[0], 3'(i)}];
+        end
       end else if (job_type == JOB_ERR) begin
         if (job_count[1]) begin
           sample[i] = IW'(signed'(err_symbol[{job_count[0], 3'(i)}][8 * job_index +: 8]));
@@ -187,7 +260,7 @@ module fext_fwd_xform
 
   always_ff @(posedge clk) begin
     if (in_valid && (in_cycle == 2'd0)) begin
-      meta[meta_wr] <= win_valid ? {JOB_WIN, 2'd0, win_tag} : {job_type, job_index, job_tag};
+      meta[meta_wr] <= {job_type, job_index, job_tag};
     end
   end
 
