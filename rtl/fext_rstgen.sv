@@ -1,0 +1,74 @@
+// Reset synchronizers
+module fext_rstgen (
+  input  logic                rst_n,
+  input  logic                rst_reg_n,
+  input  logic                scan_mode,
+  input  logic                root_clk,
+  input  logic                half_clk,
+  input  logic                qtr_clk,
+  input  logic                reg_clk,
+  output logic                rst_root,
+  output logic                rst_half,
+  output logic                rst_qtr,
+  output logic                rst_reg,
+  output logic                root_in_reset
+);
+
+  logic [1:0] root_sync;
+  logic [1:0] half_sync;
+  logic [1:0] qtr_sync;
+  logic [1:0] reg_sync;
+  logic [1:0] seen_sync;
+
+  // These are the only flops with an asynchronous reset. They are not scanned.
+  always_ff @(posedge root_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      root_sync <= 2'b00;
+    end else begin
+      root_sync <= {root_sync[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge half_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_sync <= 2'b00;
+    end else begin
+      half_sync <= {half_sync[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge qtr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      qtr_sync <= 2'b00;
+    end else begin
+      qtr_sync <= {qtr_sync[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge reg_clk or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      reg_sync <= 2'b00;
+    end else begin
+      reg_sync <= {reg_sync[0], 1'b1};
+    end
+  end
+
+  // root reset as seen by the register port
+  always_ff @(posedge reg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_sync <= 2'b00;
+    end else begin
+      seen_sync <= {seen_sync[0], 1'b1};
+    end
+  end
+
+  // drive the resets from the pins in scan mode
+  // The tester then controls every synchronous reset directly through rst_n
+  // and rst_reg_n, without the unscanned synchronizer flops.
+  assign rst_root      = scan_mode ? !rst_n     : !root_sync[1];
+  assign rst_half      = scan_mode ? !rst_n     : !half_sync[1];
+  assign rst_qtr       = scan_mode ? !rst_n     : !qtr_sync[1];
+  assign rst_reg       = scan_mode ? !rst_reg_n : !reg_sync[1];
+  assign root_in_reset = scan_mode ? !rst_n     : !seen_sync[1];
+
+endmodule
