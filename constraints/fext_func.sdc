@@ -1,0 +1,101 @@
+# Palomar-FEXT functional mode
+
+# Hold the test controls low: in functional mode the clock muxes select
+# clk_root, clk_reg and the divider, and every scan flop takes its D input.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# clk_root
+create_clock -name clk_root -period 888.9 [get_ports clk_root]
+set_clock_uncertainty -setup 27 [get_clocks clk_root]
+set_clock_uncertainty -hold 8 [get_clocks clk_root]
+
+# Define the divided clocks on the bypass mux outputs, which are the roots of
+# their trees in both modes. A generated clock on the divider flop itself
+# crashes the tree builder. The divider and the mux count as source latency.
+set half_root [get_pins {u_clkgen.u_half_mux.u_mux/Y}]
+create_generated_clock -name clk_half -source [get_ports clk_root] -master_clock clk_root \
+  -divide_by 2 $half_root
+set_clock_uncertainty -setup 53 [get_clocks clk_half]
+set_clock_uncertainty -hold 8 [get_clocks clk_half]
+
+# Define clk_qtr on its mux output for the same reason as clk_half.
+set qtr_root [get_pins {u_clkgen.u_qtr_mux.u_mux/Y}]
+create_generated_clock -name clk_qtr -source [get_ports clk_root] -master_clock clk_root \
+  -divide_by 4 $qtr_root
+set_clock_uncertainty -setup 107 [get_clocks clk_qtr]
+set_clock_uncertainty -hold 8 [get_clocks clk_qtr]
+
+# clk_reg
+create_clock -name clk_reg -period 20000 [get_ports clk_reg]
+set_clock_uncertainty -setup 500 [get_clocks clk_reg]
+set_clock_uncertainty -hold 8 [get_clocks clk_reg]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the memories by 10%, because the kit gives them a typical view only.
+set typical_only [get_lib_cells {*/fakeram_32x46 */fakeregfile_32x46 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late 1.10 -cell_delay $typical_only
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Line interface
+set line_inputs [get_ports {line_dec[*] line_err[*] line_in_valid line_block_start}]
+set_input_delay -clock clk_qtr -max 2310 $line_inputs
+set_input_delay -clock clk_qtr -min 0 $line_inputs
+
+set line_outputs [get_ports {line_est[*] line_est_valid}]
+set_output_delay -clock clk_qtr -max 2310 $line_outputs
+set_output_delay -clock clk_qtr -min 0 $line_outputs
+
+# Clock unit
+# Give clk_sync half a root period, since it comes from the port clock unit
+# beside clk_root.
+source /opt/signoff/sdc.tcl
+set root_outside [at_mean_arrival clk_root]
+set_input_delay {*}$root_outside -max 444 [get_ports clk_sync]
+set_input_delay {*}$root_outside -min 0 [get_ports clk_sync]
+
+# Bound rst_n to one clk_root period and drop its hold check, because the
+# port is asynchronous and reaches only the reset synchronizers.
+set_max_delay -ignore_clock_latency 888.9 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# Register port
+set reg_outside [at_mean_arrival clk_reg]
+set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$reg_outside -max 8000 $reg_inputs
+set_input_delay {*}$reg_outside -min 0 $reg_inputs
+
+set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$reg_outside -max 8000 $reg_outputs
+set_output_delay {*}$reg_outside -min 0 $reg_outputs
+
+# Bound rst_reg_n to one clk_reg period and drop its hold check, because the
+# port is asynchronous and reaches only the clk_reg reset synchronizer.
+set_max_delay -ignore_clock_latency 20000 -from [get_ports rst_reg_n]
+set_false_path -hold -from [get_ports rst_reg_n]
+
+# Bound the register port crossings to one period of the capturing clock and
+# drop their hold checks. clk_reg is asynchronous to clk_root, and each path
+# either enters a synchronizer or carries data that the handshake holds still.
+set_max_delay -ignore_clock_latency 888.9 -from [get_clocks clk_reg] -to [get_clocks clk_root]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_root]
+
+# Bound the way back to clk_reg like the way in, for the same reason.
+set_max_delay -ignore_clock_latency 20000 -from [get_clocks clk_root] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_root] -to [get_clocks clk_reg]
+
+# Scan ports
+# Bound the scan ports by their shift budget and give them no clock. They carry
+# data only in shift, and a chain can start or end on any clock tree, clk_reg
+# included, so a functional clock on them would make a false crossing.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports {scan_in[*]}]
+set_max_delay -ignore_clock_latency 5000 -to [get_ports {scan_out[*]}]
