@@ -12,10 +12,8 @@ module fext_clkgen (
   output logic                reg_clk
 );
 
-  localparam logic [3:0] STOP_AGE = 4'd8;
-
   logic       sync_q;
-  logic [3:0] reset_age;
+  logic [7:0] reset_age;
   logic       divider_clear;
   logic [1:0] divider;
   logic [1:0] target;
@@ -50,16 +48,17 @@ module fext_clkgen (
   // count root edges in reset
   // The divider keeps running for the first 8 root edges of a reset, so the
   // half and qtr domains see at least two edges with their reset asserted
-  // before their clocks stop.
+  // before their clocks stop. A shift register is used because it also
+  // settles from an unknown power-up state.
   always_ff @(posedge root_clk) begin
     if (!rst_root) begin
       reset_age <= '0;
-    end else if (reset_age != STOP_AGE) begin
-      reset_age <= reset_age + 4'd1;
+    end else begin
+      reset_age <= {reset_age[6:0], 1'b1};
     end
   end
 
-  assign divider_clear = rst_root && (reset_age == STOP_AGE);
+  assign divider_clear = rst_root && reset_age[7];
 
   // Down counter: bit 0 is clk_half, bit 1 is clk_qtr, and both rise on the
   // 0 -> 3 step, so every clk_qtr rising edge is also a clk_half rising edge.

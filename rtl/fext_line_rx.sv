@@ -199,7 +199,7 @@ module fext_line_rx
     end
   end
 
-  // frame outputs
+  // drive the frame outputs
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_start   <= 1'b0;
@@ -220,7 +220,7 @@ module fext_line_rx
     end
   end
 
-  // symbol stream
+  // register the symbol stream
   always_ff @(posedge clk) begin
     if (rst) begin
       sym_valid       <= 1'b0;
