@@ -59,7 +59,6 @@ module fext
   fext_rstgen u_rstgen (
     .rst_n         (rst_n),
     .rst_reg_n     (rst_reg_n),
-    .scan_mode     (scan_mode),
     .root_clk      (root_clk),
     .half_clk      (half_clk),
     .qtr_clk       (qtr_clk),

@@ -2,7 +2,6 @@
 module fext_rstgen (
   input  logic                rst_n,
   input  logic                rst_reg_n,
-  input  logic                scan_mode,
   input  logic                root_clk,
   input  logic                half_clk,
   input  logic                qtr_clk,
@@ -62,13 +61,13 @@ module fext_rstgen (
     end
   end
 
-  // drive the resets from the pins in scan mode
-  // The tester then controls every synchronous reset directly through rst_n
-  // and rst_reg_n, without the unscanned synchronizer flops.
-  assign rst_root      = scan_mode ? !rst_n     : !root_sync[1];
-  assign rst_half      = scan_mode ? !rst_n     : !half_sync[1];
-  assign rst_qtr       = scan_mode ? !rst_n     : !qtr_sync[1];
-  assign rst_reg       = scan_mode ? !rst_reg_n : !reg_sync[1];
-  assign root_in_reset = scan_mode ? !rst_n     : !seen_sync[1];
+  // release each reset from its synchronizer
+  // Shift mode needs no bypass because the tester holds both resets high
+  // while it shifts, and the synchronizers then run on scan_clk.
+  assign rst_root      = !root_sync[1];
+  assign rst_half      = !half_sync[1];
+  assign rst_qtr       = !qtr_sync[1];
+  assign rst_reg       = !reg_sync[1];
+  assign root_in_reset = !seen_sync[1];
 
 endmodule
