@@ -1,0 +1,461 @@
+=======================
+Palomar-FEXT interface
+=======================
+
+The block talks to three parties. The receive DSP sends decisions and errors
+and takes back FEXT estimates on the line interface, timed by clk_qtr. The
+port clock unit supplies clk_root, the alignment pulse ``clk_sync`` and
+``rst_n``. The management controller sets the adaptation and reads
+coefficients and status over a four-phase register port on clk_reg. This
+document gives what you see at these ports, fully enough to check the block
+against the reference model. The arithmetic that produces each estimate and
+coefficient is in the design plan, section Signal processing.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 12 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_root``
+     - in
+     - 1
+     -
+     - 1.125 GHz from the port clock unit, source of clk_half and clk_qtr
+   * - ``clk_sync``
+     - in
+     - 1
+     - clk_root
+     - Realignment pulse for clk_half and clk_qtr
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Active low, resets the root, half and qtr domains
+   * - ``line_dec``
+     - in
+     - 16
+     - clk_qtr
+     - Decision code of pair p at [4p+3:4p], level 2d - 15
+   * - ``line_err``
+     - in
+     - 32
+     - clk_qtr
+     - Slicer error of pair p at [8p+7:8p], two's complement
+   * - ``line_in_valid``
+     - in
+     - 1
+     - clk_qtr
+     - The symbol on ``line_dec`` and ``line_err`` is valid
+   * - ``line_block_start``
+     - in
+     - 1
+     - clk_qtr
+     - This valid symbol is the first of a block
+   * - ``line_est``
+     - out
+     - 40
+     - clk_qtr
+     - Estimate of victim i at [10i+9:10i], two's complement, 0 when not
+       valid
+   * - ``line_est_valid``
+     - out
+     - 1
+     - clk_qtr
+     - ``line_est`` holds the estimates of one symbol
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - 50 MHz from the management controller, asynchronous to clk_root
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - Active low, resets the clk_reg domain only
+   * - ``reg_req``
+     - in
+     - 1
+     - clk_reg
+     - Request, four-phase
+   * - ``reg_write``
+     - in
+     - 1
+     - clk_reg
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 8
+     - clk_reg
+     - Register address
+   * - ``reg_wdata``
+     - in
+     - 16
+     - clk_reg
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - clk_reg
+     - Acknowledge, four-phase
+   * - ``reg_rdata``
+     - out
+     - 16
+     - clk_reg
+     - Read data, valid while ``reg_ack`` is high
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - 100 MHz shift clock
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - 1 in shift mode, selects scan_clk on every tree
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - 1 in shift mode, shift enable and clock-gate test enable
+   * - ``scan_in``
+     - in
+     - 16
+     - scan_clk
+     - Chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan_clk
+     - Chain outputs, tied to 0 in the RTL and connected when the chains are
+       stitched
+
+The modes are func (``scan_mode`` 0, ``scan_en`` 0) and shift (``scan_mode``
+1, ``scan_en`` 1). Everything below describes func mode.
+
+Clock alignment
+===============
+
+clk_half and clk_qtr are made on the block from clk_root, and every one of
+their rising edges coincides with a clk_root rising edge. The port clock unit
+aligns clk_qtr to the DSP's clock with ``clk_sync``, which is sampled on
+clk_root rising edges. If ``clk_sync`` is sampled high at clk_root edge k,
+clk_qtr rises at edges k+8, k+12, k+16 and so on, and clk_half at k+8, k+10
+and so on, until the next pulse. A realignment only stretches clk_half and
+clk_qtr phases, by at most 3 clk_root cycles in all, and never shortens one.
+A pulse that agrees with the current phase changes nothing.
+
+After ``rst_n`` the phase is whatever the divider's reset state gives. You
+must pulse ``clk_sync`` once after each ``rst_n`` and before any traffic. A
+pulse sampled earlier than the 4th clk_root edge after ``rst_n`` rises may be
+ignored.
+
+A pulse that moves the phase is allowed only while the line is idle, that is
+after the last valid estimate of the last accepted block has left and before
+the next block start. A pulse that agrees with the current phase may come at
+any time. A phase-moving pulse during traffic can repeat a transfer from the
+root domain to the slower ones, and the estimates and coefficients are not
+defined after it until the next ``rst_n``.
+
+Line interface
+==============
+
+Timing
+------
+
+The DSP drives the line inputs shortly after a clk_qtr rising edge and samples
+the line outputs just before the next one. The clk_qtr edge meant here is the
+clk_root rising edge at the block's ``clk_root`` pin that clk_qtr coincides
+with. Inputs must be stable from at most 2.31 ns after that edge until the
+next edge. Outputs are stable from 1.246 ns after an edge (3.556 ns less the
+DSP's 2.31 ns) and do not change before the next edge. All line inputs are
+registered at the pins and all line outputs come straight from flops.
+
+Blocks and framing
+------------------
+
+Cycles below are clk_qtr cycles. A block is 16 valid symbols, the first marked
+by ``line_block_start``, which is looked at only while ``line_in_valid`` is 1.
+Let a block start in cycle s. The block is accepted if all its 16 valid
+symbols arrive by cycle s+22 and no other block start arrives in cycles s+1 to
+s+21. The next block may start in cycle s+22 or later. Its processing frame
+starts in cycle s+23. In steady traffic you space block starts 22 or 23
+cycles apart, with 16 valid symbols from each start to the next.
+
+.. list-table:: Framing outcomes
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - 16 valid symbols by s+22, next start at s+22 or later
+     - Accepted, estimates out after the output delay
+   * - Another block start in s+1 to s+21
+     - Framing error. The block is dropped, and the new start begins block 0
+       of a new numbering run.
+   * - A 17th valid symbol before the next block start, by s+22
+     - Framing error. The block is dropped, and valid symbols are ignored
+       until the next block start, which begins block 0.
+   * - A valid symbol without a block start after the block was accepted
+     - Framing error. The accepted block is processed and its estimates go
+       out. The stray symbol is ignored, and the next block start begins
+       block 0.
+   * - Fewer than 16 valid symbols by s+22
+     - Framing error. The block is dropped, and the next block start begins
+       block 0.
+   * - Valid symbols with no block start after reset or a framing error
+     - Ignored, no framing error
+   * - ``line_block_start`` while ``line_in_valid`` is 0
+     - Ignored
+   * - Line stops after a block
+     - The accepted blocks' estimates all go out, and nothing else is valid
+
+Every framing error sets ``STATUS.FRAME_ERR``. A dropped block's symbols come
+out with ``line_est_valid`` 0. A framing error never cuts a running frame or
+the estimates of a block already accepted. It does restart block numbering,
+so the samples before the new block 0 count as zero, and no update round uses
+errors or decisions from two numbering runs. Coefficients are kept across
+framing errors.
+
+Estimates
+---------
+
+The estimate of every symbol leaves exactly D = 66 clk_qtr cycles after the
+symbol's decision entered. If you drive a decision in the cycle after edge e,
+the block drives its estimates in the cycle after edge e + 66, with
+``line_est_valid`` 1. The output therefore replays the input valid pattern 66
+cycles later, valid only for the symbols of accepted blocks. When
+``line_est_valid`` is 0, ``line_est`` is 0.
+
+The latency from a block's last decision in to its first estimate out is 44
+to 51 cycles, depending on how the block's idle cycles fall, against the limit
+of 56.
+
+Errors
+------
+
+The errors on ``line_err`` that arrive with the valid symbols of block n
+belong to the decisions of block n-4, symbol for symbol. Each error must be
+at the input pins at least 16 clk_qtr cycles after the estimate of its symbol
+was at the output pins. This is the shortest gap that any admitted valid
+pattern leaves with D = 66. The block uses errors only from block 6 of a
+numbering run on, and at 4 banks only those of even blocks, but you send
+errors with every valid symbol.
+
+Register port
+=============
+
+Handshake
+---------
+
+The port is a four-phase handshake on clk_reg. You raise ``reg_req`` with
+``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and hold them until
+``reg_ack`` rises. The block raises ``reg_ack`` with ``reg_rdata`` valid. You
+then lower ``reg_req``, and the block lowers ``reg_ack``. A new request may
+start once ``reg_ack`` is low. On a write acknowledge ``reg_rdata`` is 0.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 10 70
+
+   * - Addr
+     - Name
+     - Access
+     - Contents
+   * - 0x00
+     - CTRL
+     - rw
+     - [3:0] step, [7:4] leak (0 means no leakage). Reset 0x0043 (step 3,
+       leak 4).
+   * - 0x01
+     - FREEZE
+     - rw
+     - [11:0] freeze mask, bit t freezes term t. Reset 0.
+   * - 0x02
+     - COEF_SEL
+     - rw
+     - [3:0] word k, [7:4] term t. Reset 0.
+   * - 0x03
+     - COEF0
+     - r
+     - Copies the whole 46-bit word W_t[k] into the holding register and
+       returns re[15:0]
+   * - 0x04
+     - COEF1
+     - r
+     - From the holding register, {im[8:0], re[22:16]}
+   * - 0x05
+     - COEF2
+     - r
+     - From the holding register, {2'b0, im[22:9]}
+   * - 0x06
+     - STATUS
+     - r, write 1 to clear
+     - [0] FRAME_ERR, sticky. [1] ROOT_RESET, set when a request was
+       completed because the root side was reset, sticky. [2] READY, post-reset
+       clear done and root side out of reset. [15:8] rounds landed since
+       ``rst_n``, low 8 bits.
+   * - 0x07
+     - ID
+     - r
+     - 0xFE01
+   * - others
+     -
+     -
+     - Read 0, writes ignored
+
+Bits of a register that the table does not name read 0 and ignore writes. A
+write to STATUS clears FRAME_ERR where bit 0 is 1 and ROOT_RESET where bit 1 is
+1, and changes nothing else. CTRL, FREEZE, COEF_SEL, FRAME_ERR, the round count
+and the holding register are in the clk_root domain and are reset by
+``rst_n``. ROOT_RESET is in the clk_reg domain and is reset by ``rst_reg_n``.
+
+Coefficient word k packs bins like a spectrum. Word 0 holds bin 0 in re and
+bin 16 in im, and word k holds bin k for k = 1 to 15. To read a coefficient,
+write COEF_SEL, then read COEF0, COEF1 and COEF2 in that order. COEF1 and
+COEF2 return parts of the word that the last COEF0 read copied, whatever
+updates come in between. Before the first COEF0 read after ``rst_n`` they
+return 0. A COEF0 read with a term of 12 to 15 loads 0 into the holding
+register and returns 0. After ``rst_n`` every coefficient reads 0.
+
+The step, leak and freeze mask of a round are sampled once, at the start of
+its round frame, and a frozen term is neither updated nor windowed in that
+round.
+
+Acknowledge time
+----------------
+
+Every access goes through the clk_root side, and the clk_reg side forwards a
+request only when the root side is out of reset and READY. Once READY,
+``reg_ack`` rises at most 12 clk_reg cycles after the first clk_reg edge that
+samples ``reg_req`` high. The bound is the sum of:
+
+* 1 cycle to register and forward the request,
+* at most 5 cycles on the root side, which is 3 root cycles of synchronizer
+  and at most 100 root cycles of service (a coefficient read waits at most 25
+  root cycles for a free cycle of its memory),
+* 3 cycles for the completion to pass the clk_reg synchronizer,
+* 1 cycle to capture the read data and 1 cycle to check for a root reset,
+* 1 cycle for the acknowledge flop.
+
+A memory serves a read in any cycle it is not busy. While the line is idle
+every cycle is free, so reads with the line idle meet the same bound. READY is
+reached at most 5 clk_reg cycles after ``rst_n`` rises, and READY reads as 1
+in every access that is served normally.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - COEF0 read against an update or window write of the same word
+     - Returns the value before or after that write, order free. All 46 bits
+       come from one instant.
+   * - COEF1 or COEF2 read after the word changed
+     - Returns the part of the word that the last COEF0 read copied
+   * - CTRL or FREEZE write during a round
+     - The round uses the values at the start of its round frame (block
+       start + 23 of block n+2). A write acknowledged before that cycle
+       applies to the round. A write first sampled after it applies from the
+       next round. A write in flight across it applies to this round or the
+       next, order free.
+   * - FREEZE change between a round and its window
+     - The window follows the round's sampled mask
+   * - COEF_SEL write followed by a COEF0 read
+     - The read uses the written selection, since the write is acknowledged
+       first
+   * - STATUS clear in the same cycle as a new framing error or a new
+       reset completion
+     - The bit stays set
+   * - STATUS read during a round frame
+     - The round count before or after that round, order free
+   * - Register read while the line is idle
+     - Served within the acknowledge time above
+   * - ``clk_sync`` during traffic
+     - No effect if it agrees with the current phase. A phase-moving pulse is
+       allowed only while the line is idle (see Clock alignment).
+   * - Request pending when ``rst_n`` falls
+     - One of three outcomes, order free. It may be acknowledged normally if
+       its data were captured and checked before the reset reached the clk_reg
+       side. If it was forwarded and not yet checked, it is completed with
+       ``reg_rdata`` 0 and ROOT_RESET set, and a write completed this way has
+       no effect after the reset. If it was not yet forwarded, it is held with
+       ``reg_ack`` low until READY and then served against the reset state.
+       Either way ``reg_ack`` rises within 17 clk_reg cycles after ``rst_n``
+       rises.
+   * - Request pending when ``rst_reg_n`` falls
+     - ``reg_ack`` goes low and the request is dropped. A read's result is
+       discarded, and a write already forwarded may or may not take effect,
+       order free. The root side never answers a dropped request later.
+   * - Framing error during a round
+     - Rounds whose round frame has started land. A round whose round frame
+       would follow the error is skipped, and a window whose window frame
+       would follow it is dropped.
+
+Resets
+======
+
+Each reset is asserted asynchronously and released through a synchronizer on
+each clock it clears. No port accepts a transfer while the logic behind it is
+in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - ``rst_n``
+     - 8 clk_qtr periods (32 clk_root cycles) and 3 clk_reg cycles
+     - Resets the root, half and qtr domains. The divider is held, so clk_half
+       and clk_qtr stop during the reset and restart after it. Blocks in
+       flight are dropped and numbering restarts. CTRL, FREEZE, COEF_SEL, the
+       holding register, FRAME_ERR and the round count return to their reset
+       values, and every coefficient is cleared to 0 after the release. The
+       clk_reg domain is not reset, but requests wait for READY as above.
+   * - ``rst_reg_n``
+     - 4 clk_reg cycles
+     - Resets the clk_reg domain. ``reg_ack`` is 0, the handshake returns to
+       idle, ROOT_RESET is cleared and a pending request is dropped. The
+       registers, coefficients and line interface carry on unchanged.
+
+While ``rst_n`` is low the divided clocks are stopped, so ``line_est`` and
+``line_est_valid`` keep their last values, and you ignore them. They are 0
+from at most 8 clk_root cycles after ``rst_n`` rises until the first
+estimates of a new block. Line inputs are ignored until 16 clk_root cycles
+after ``rst_n`` rises.
+
+.. list-table:: First access after each reset
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Access
+     - Outcome
+   * - Register request in the first clk_reg cycle after ``rst_n`` rises
+     - Held with ``reg_ack`` low until READY, then served. Reads return reset
+       values and coefficients read 0. ``reg_ack`` rises within 17 clk_reg
+       cycles after ``rst_n`` rises.
+   * - Block start in the first clk_qtr cycle after ``rst_n``
+     - You first pulse ``clk_sync``. A block start in the first clk_qtr cycle
+       after the realigned edge k+8, and at least 16 clk_root cycles after
+       ``rst_n`` rises, is accepted as block 0.
+   * - Register request in the first clk_reg cycle after ``rst_reg_n`` rises
+     - Taken once the clk_reg domain leaves reset, 2 clk_reg edges after
+       ``rst_reg_n`` rises. The root side may first finish a dropped request.
+       ``reg_ack`` rises within 19 clk_reg cycles after ``rst_reg_n`` rises.
+   * - Line traffic across ``rst_reg_n``
+     - Unaffected

@@ -1,0 +1,1052 @@
+=========================
+Palomar-FEXT design plan
+=========================
+
+Palomar-FEXT cancels far-end crosstalk (FEXT) for one 2.5GBASE-T receive
+port. For each of the four pairs the receive DSP sends a PAM16 decision and a
+slicer error every symbol and takes back a FEXT estimate. The block collects
+16 decisions per pair, transforms them with a 32-point real overlap-save
+transform, multiplies the spectra by the 12 off-diagonal terms of the 4x4
+coupling matrix, sums per victim and transforms back. The coefficients adapt
+by frequency-domain block LMS with leakage, and every update round windows one
+term back to 16 taps.
+
+The design is one flat level ``fext`` on ASAP7, signed off at the slow corner
+(SS, 0.63 V, 100 C) with clk_root at 1.125 GHz. Its size is set by
+``NUM_BANKS`` in ``rtl/fext_pkg.sv``, the number of complex multiply banks.
+The RTL is built and verified at 4 banks. This plan describes 4 to 8 banks so
+that the count can move after synthesis, and the reference model runs at any
+of them.
+
+Data flow
+=========
+
+.. code-block:: text
+
+   line (clk_qtr)      engines (clk_half)         banks (clk_root)
+   --------------      ------------------         ----------------
+   fext_line_rx  --->  fext_fwd_xform  ---+--->   fext_xbar ---> fext_bank x NUM_BANKS
+     decision window    DEC, ERR, WIN jobs |            ^            |   u_coef_a, u_coef_b
+     u_err_buf --------> (transpose)       +--> fext_hist            |
+                                               u_hist_lo/hi ---------+
+   fext_line_tx  <---  fext_inv_xform  <-------- fext_xbar <---------+
+     u_est_buf   <----  EST, WIN jobs
+                              |  window taps
+                              +------------> fext_fwd_xform (WIN job)
+
+A block's decisions enter ``fext_line_rx`` on clk_qtr, where a 48-symbol
+window per pair lets the forward engine read block n while block n+1 arrives.
+Errors of the blocks that feed update rounds go into ``u_err_buf``. Once a
+block is complete its processing frame starts. The forward engine transforms
+the four pairs' decisions (DEC jobs) and, in round frames, the four victims'
+errors (ERR jobs). The crossbar hands each bin word to the bank that owns it,
+and ``fext_hist`` keeps the aggressor spectra that later rounds need. The
+banks form the filter sums, send them to the inverse engine as EST jobs, and
+in round frames run the coefficient update. The inverse engine gathers the
+four victims' estimates into ``u_est_buf``, from which ``fext_line_tx``
+replays them to the DSP at a fixed delay. The term being windowed travels from
+its bank through the inverse engine and back through the forward engine (WIN
+jobs) and is written one frame later.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Module
+     - Clock
+     - Job
+   * - ``fext_line_rx``
+     - clk_qtr
+     - Input registers at the pins, framing and framing errors, decision
+       window of 48 symbols per pair, error-buffer writes
+   * - ``fext_line_tx``
+     - clk_qtr
+     - Replays the valid pattern of accepted blocks after the output delay,
+       reads the estimate buffer, output flops at the pins
+   * - ``fext_fwd_xform``
+     - gated clk_half
+     - 32-point real forward transform, one job every 4 half cycles, 16 x
+       32-bit transpose of the error words
+   * - ``fext_inv_xform``
+     - gated clk_half
+     - Inverse transform, estimate gather (480 bits) and whole-word writes of
+       the estimate buffer, window taps
+   * - ``fext_xbar``
+     - clk_root
+     - Routes engine words to banks and bank sums to the inverse engine,
+       registered at both ends
+   * - ``fext_hist``
+     - clk_half write, clk_root read
+     - History slot addressing and write order
+   * - ``fext_bank``
+     - gated clk_root
+     - Two coefficient memories, two complex multipliers, victim sums,
+       round operands, update pipeline, held window words, register reads
+   * - ``fext_seq``
+     - clk_root
+     - Frame detection, job starts, round and window flags, round settings,
+       clock-gate enables
+   * - ``fext_regs``
+     - clk_reg and clk_root
+     - Four-phase register port, registers, coefficient holding register
+   * - ``fext_phase``
+     - clk_root
+     - ``ph_half`` and ``ph_qtr`` from toggle flops in the slow domains
+   * - ``fext_clkgen``, ``fext_rstgen``
+     - all
+     - Clock muxes, divider, ``clk_sync`` alignment, reset synchronizers
+
+Macros, clock gates, clock muxes and synchronizers are used only through the
+wrappers ``fext_sram_32x46``, ``fext_rf_32x46``, ``fext_rf_64x64``,
+``fext_clock_gate``, ``fext_clock_mux`` and ``fext_sync``.
+
+Signal processing
+=================
+
+Every rule in this section is bit exact. The reference model and the RTL must
+agree on every estimate and every coefficient word.
+
+Symbols and framing
+-------------------
+
+Pairs are numbered p = 0 to 3. A decision code d (4 bits) stands for the odd
+level L = 2d - 15. Errors are 8-bit two's complement and estimates are 10-bit
+two's complement. Cycles in this section are clk_qtr cycles counted at the
+input registers.
+
+``line_block_start`` marks the first valid symbol of a block and is looked at
+only while ``line_in_valid`` is 1. A block is 16 valid symbols. Let a block
+start in cycle s. It is accepted when all 16 of its valid symbols have arrived
+by cycle s+22 and no other block start arrives in cycles s+1 to s+21. A start
+in cycle s+22 or later begins the next block. In that case cycle s+22 carries
+the next block's first symbol, so the block's own 16 symbols lie in s to s+21.
+
+Any other pattern is a framing error:
+
+* a block start in cycles s+1 to s+21,
+* a 17th valid symbol before the next block start,
+* fewer than 16 valid symbols by cycle s+22.
+
+A framing error drops the block in progress, sets the sticky status bit
+``FRAME_ERR`` and restarts block numbering. A start that caused the error is
+itself the start of a new block. After any other framing error, valid symbols
+are ignored until the next block start. A valid symbol without a block start
+that arrives after its block was accepted also counts as a framing error. The
+accepted block keeps its frame and its estimates in that case, because a
+running frame is never cut.
+
+An accepted block's processing frame starts in cycle s+23 (``frame_start``,
+one clk_qtr cycle). Consecutive block starts are at least 22 cycles apart, so
+frames are at least 22 clk_qtr cycles (88 clk_root cycles) apart whatever the
+valid pattern inside each block. An evenly spread pattern (64 valid symbols in
+every 90 root cycles) gives 22 or 23 cycles, that is 88 or 92 root cycles.
+
+Block numbering
+---------------
+
+Blocks are numbered 0, 1, 2 and so on from the first accepted block after
+``rst_n`` or after a framing error. The span of blocks between two framing
+errors is a numbering run. The rules below only compare block numbers with
+small constants, so the hardware keeps a counter of at least 4 bits that
+saturates at 15, plus the parity of the true number. Samples of a block before
+block 0 count as level 0.
+
+Forward transform
+-----------------
+
+The forward transform of pair p for block n takes 32 real samples s[0..31]:
+the levels of the 16 decisions of block n-1 (s[0..15], oldest first), then
+those of block n (s[16..31]). The error transform E_i(n) of victim i takes
+s[0..15] = 0 and s[16..31] = the 16 errors of pair i that arrived with the
+valid symbols of block n, in order.
+
+All arithmetic is exact integer arithmetic except where the two rounding
+functions appear::
+
+   rnd14(v) = (v + 8192) >>> 14
+   rnd1(v)  = (v + 1) >>> 1
+   cmul14(a, T) = ( rnd14(a.re*T.re - a.im*T.im), rnd14(a.re*T.im + a.im*T.re) )
+
+The twiddles are 16-bit integers, rounded half away from zero and tabulated in
+``fext_pkg`` as ``T16_RE``, ``T16_IM``, ``T32_RE`` and ``T32_IM``::
+
+   T16[e] = ( round(16384 cos(2 pi e/16)), round(-16384 sin(2 pi e/16)) )   e = 0..15
+   T32[k] = ( round(-16384 sin(2 pi k/32)), round(-16384 cos(2 pi k/32)) )   k = 0..16
+
+T32[k] is 16384 (-j) exp(-j 2 pi k/32). The forward transform FWD(s) is:
+
+1. Pack pairs of samples, z[m] = s[2m] + j s[2m+1] for m = 0 to 15.
+2. First radix-4 stage, exact, for m2 = 0..3 and k1 = 0..3:
+   A1[m2][k1] = sum over m1 = 0..3 of z[4 m1 + m2] (-j)^(m1 k1).
+3. Twiddle, B1[m2][k1] = A1[m2][k1] when m2 k1 = 0, else
+   cmul14(A1[m2][k1], T16[m2 k1]).
+4. Second radix-4 stage, exact, for k1 = 0..3 and k2 = 0..3:
+   Z[k1 + 4 k2] = sum over m2 = 0..3 of B1[m2][k1] (-j)^(m2 k2).
+5. Real split for k = 1 to 15, with Zc = conj(Z[16-k]):
+   F = Z[k] + Zc, G = Z[k] - Zc, H = cmul14(G, T32[k]) and
+   X[k] = ( rnd1(F.re + H.re), rnd1(F.im + H.im) ).
+6. Bins 0 and 16, exact, X0 = Z[0].re + Z[0].im and X16 = Z[0].re - Z[0].im.
+
+The result is 16 complex bin words. Word k holds bin k for k = 1 to 15, and
+word 0 holds the two real bins as (re = X0, im = X16).
+
+Inverse transform
+-----------------
+
+The inverse transform INV(Y) takes 16 words in the same packing, word 0 being
+(Y0, Y16), and gives 32 real samples:
+
+1. For k = 1 to 15, with Yc = conj(Y[16-k]): Fi = Y[k] + Yc, Gi = Y[k] - Yc
+   and Zi[k] = Fi + cmul14(Gi, conj(T32[k])), where conj(T) = (T.re, -T.im).
+   For k = 0, exactly, Zi[0] = (Y0 + Y16, Y0 - Y16).
+2. zi = conj(DFT16(conj(Zi))), where DFT16 is steps 2 to 4 of the forward
+   transform with the same rounding.
+3. y2[2m] = zi[m].re and y2[2m+1] = zi[m].im, then
+   y[n] = (y2[n] + 16) >>> 5 for n = 0 to 31.
+
+Spectra, filter and estimates
+-----------------------------
+
+The aggressor spectrum X_p(n) is sat16 of every component of FWD of the
+decision samples, and E_i(n) is sat16 of FWD of the error samples. Term t
+joins victim i to aggressor j (j differs from i), with t = 3i + j when j < i
+and t = 3i + j - 1 otherwise.
+
+.. list-table:: Term numbering
+   :header-rows: 1
+
+   * - Victim i
+     - Aggressor 0
+     - Aggressor 1
+     - Aggressor 2
+     - Aggressor 3
+     - Memory
+   * - 0
+     -
+     - 0
+     - 1
+     - 2
+     - A
+   * - 1
+     - 3
+     -
+     - 4
+     - 5
+     - A
+   * - 2
+     - 6
+     - 7
+     -
+     - 8
+     - B
+   * - 3
+     - 9
+     - 10
+     - 11
+     -
+     - B
+
+Each term W_t is 16 complex words of 23-bit components, packed like a
+spectrum. The filter for block n forms, for victim i and word k::
+
+   S      = sum over j != i of P(W_t[k], X_j(n)[k])
+   Y_i[k] = ( sat19((S.re + 2048) >>> 12), sat19((S.im + 2048) >>> 12) )
+
+P is the full complex product for k = 1 to 15. For word 0 it is element-wise,
+(w.re x.re, w.im x.im), because both parts are real bins. With
+y = INV(Y_i), the estimate of symbol m of block n for victim i is
+sat10(y[16 + m]). Samples 0 to 15 are the overlap and are discarded.
+
+Error alignment
+---------------
+
+The errors that arrive with block n belong to the decisions of block n-4. The
+gradient therefore pairs E(n) with X(n-4). The DSP delays each victim to match
+the fixed output delay, so it returns every error four blocks after the
+decision. The time this leaves the DSP is derived in `Output delay, latency
+and turnaround`_.
+
+Update rounds and the loop rule
+-------------------------------
+
+A round is formed from error block n when n is even, n >= 6, and processing
+frame n+2 happens in the same numbering run. The first round pairs E(6) with
+X(2), the first stored spectrum whose window holds only framed decisions.
+Rounds are numbered r = 0, 1, 2 and so on in the order they land. r counts
+across framing errors and restarts only at ``rst_n``.
+
+The step (4 bits), the leak (4 bits, 0 for none) and the freeze mask (12 bits)
+of round r are sampled once, at the start of processing frame n+2, and hold
+for the whole round and its window. For every term t that is not frozen, and
+every word k::
+
+   G  = E_i(n)[k] * conj(X_j(n-4)[k])        word 0 element-wise (e.re x.re, e.im x.im)
+   W' = sat23( W + rs(G, step) - (leak == 0 ? 0 : rs(W, leak)) )   per component
+   rs(v, s) = (s == 0) ? v : (v + (1 << (s-1))) >>> s
+
+A frozen term keeps its value. The loop rule is exact: the round from error
+block n lands after filter pass n+2 has read the coefficients and before
+filter pass n+3. Pass n+2 sees none of it and pass n+3 sees all of it. An
+update formed from a block's errors therefore reaches the coefficients before
+the filter pass of the third block after it.
+
+Window
+------
+
+Round r also windows term tw = r mod 12, unless tw is frozen in round r. With
+V = W'_tw after the update::
+
+   inverse input word k = ( sat19(rs(V.re, 4)), sat19(rs(V.im, 4)) )
+   taps  = INV(inverse input), taps 16..31 set to 0
+   U     = FWD(taps)                         no sat16, 24-bit words
+   W''[k] = ( sat23(U.re << 4), sat23(U.im << 4) )
+
+W'' lands after filter pass n+3 and before filter pass n+4, so pass n+3 sees
+W' and pass n+4 sees W''. If processing frame n+3 does not happen in the same
+numbering run, the window is dropped and W' stays.
+
+The shift by 4 brings a 23-bit term into the 19-bit range that the inverse
+engine takes from the filter, and the shift back restores its scale. No word
+overflows its engine:
+
+* Forward engine inputs are 5-bit levels, 8-bit errors, or 16 window taps of
+  19 bits followed by 16 zeros. The largest sum, F + H, is twice a bin of the
+  real transform, at most 2 x 16 x (2^18 - 1) = 8,388,576 for taps, inside
+  the 24-bit range of 8,388,607. Bins 0 and 16 are formed without the split.
+  U is at most 16 x 2^18 = 2^22, so it fits 24 bits, and the shift back goes
+  through sat23.
+* Inverse engine inputs are 19 bits from either the filter or the window.
+  Zi stays below 2^19 (1 + sqrt 2), about 1.27M, and the first radix-4
+  stage with its twiddles stays below 7.2M. The sums of the second radix-4
+  stage, which are the samples y2, can reach 2^18 (2 + 30 sqrt 2), about
+  11.6M, when every bin is at full scale with aligned phase. The inverse
+  engine therefore carries 25-bit words from its second radix-4 stage to the
+  output rounding. Every other engine word is 24 bits.
+* Spectra stay far inside 16 bits (at most 32 x 15 = 480 for decisions and
+  16 x 128 = 2048 for errors), so sat16 never fires on legal inputs. It is
+  part of the rule all the same.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 20 48
+
+   * - Quantity
+     - Format
+     - Rule
+   * - Decision level
+     - 5-bit signed
+     - 2d - 15, odd, -15 to 15
+   * - Error, estimate
+     - 8-bit, 10-bit signed
+     - Estimate sat10 of y[16+m]
+   * - Spectra X, E
+     - 16-bit complex
+     - sat16 per component
+   * - Forward engine words
+     - 24-bit complex
+     - Exact except rnd14 and rnd1
+   * - Inverse engine words
+     - 24-bit, 25-bit from the second radix-4 stage
+     - Exact except rnd14 and the output rounding
+   * - Filter sum S
+     - 40-bit complex
+     - Three products of 23 x 16 bits
+   * - Inverse input Y, window input
+     - 19-bit complex
+     - sat19
+   * - Gradient G
+     - 33-bit complex
+     - Product of two 16-bit words
+   * - Coefficient W
+     - 23-bit complex, one 46-bit word
+     - sat23, re in bits 22:0, im in bits 45:23
+   * - Window taps
+     - 19-bit real
+     - sat19 of y[0..15]
+
+Bin packing and memory addressing
+---------------------------------
+
+Bank b holds the bin words k with k mod ``NUM_BANKS`` = b, and its local bin
+is q = k div ``NUM_BANKS``. Each bank holds at most
+B = ceil(16 / ``NUM_BANKS``) words per term. Memory ``u_coef_a`` holds terms 0
+to 5 (victims 0 and 1) and ``u_coef_b`` holds terms 6 to 11 (victims 2 and 3),
+at address (t mod 6) x B + q.
+
+.. list-table::
+   :header-rows: 1
+
+   * - NUM_BANKS
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Words per term per bank, B
+     - 4
+     - 4
+     - 3
+     - 3
+     - 2
+   * - Words used per memory (of 32)
+     - 24
+     - 24
+     - 18
+     - 18
+     - 12
+
+The engines exchange 4 words per clk_half cycle. In bin cycle q (0 to 3) of a
+job, lane b carries word k = 4q + b, and the crossbar delivers it to bank
+k mod ``NUM_BANKS``. At 4 banks lane b feeds bank b and every bank sees one
+word per clk_half cycle.
+
+A history word holds two bins of one pair. ``u_hist_lo`` holds
+{word(4q+1), word(4q)} and serves the banks whose words have k mod 4 of 0 or
+1. ``u_hist_hi`` holds {word(4q+3), word(4q+2)} and serves the others. The
+history address is {slot[1:0], pair[1:0], q[1:0]}. The error buffer address
+is {half, symbol[3:0]}, and the estimate buffer address is
+{frame_half, symbol[3:0]}, where frame_half toggles with every accepted block
+and is not reset by framing errors. Word formats on the buses are given in
+the table below.
+
+.. list-table:: Bus and memory words
+   :header-rows: 1
+
+   * - Word
+     - Layout
+   * - X and E words
+     - re[15:0], im[31:16]
+   * - Inverse inputs (Y, window)
+     - re[18:0], im[37:19]
+   * - Forward outputs
+     - re[23:0], im[47:24]
+   * - Coefficient
+     - re[22:0], im[45:23]
+   * - Error buffer
+     - {14'b0, err3, err2, err1, err0}, pair p at [8p+7:8p]
+   * - Estimate buffer
+     - {6'b0, est3, est2, est1, est0}, victim i at [10i+9:10i]
+
+Round cadence
+-------------
+
+From 4 to 7 banks, rounds are formed from even error blocks only. Only even
+spectra enter the history, at slot (n/2) mod 4, and only even error blocks
+enter the error buffer, at half (n/2) mod 2. Each stays there for four blocks,
+which covers its whole lifetime. Frame b of a numbering run is:
+
+* a round frame when b is even and b >= 8, landing the round from error block
+  n = b - 2 with X(b - 6),
+* a window frame when b is odd, b >= 9, and frame b - 1 of the same run was a
+  round frame.
+
+At 8 banks a round is formed from every error block n >= 5. Every frame from
+block 7 on is a round frame, and every frame from block 8 on is also a window
+frame. These things change:
+
+* Every spectrum enters the history at slot n mod 4 and every error block
+  enters the error buffer at half n mod 2.
+* A round's operands are read in frame n instead of frame n+2. The error
+  buffer load and the ERR jobs of block n run in frame n, and X(n-4) is read
+  from slot n mod 4 before X(n) overwrites it. Each bank holds E and X for its
+  two bins (512 bits per round) from frame n until the round lands in frame
+  n+2.
+* Each memory has 12 filter reads, 12 read-modify-writes and 2 window writes
+  per frame. The window words are written after that frame's read-modify-writes.
+* The forward engine carries DEC, ERR and WIN jobs in every frame, 36 of its
+  44 half cycles.
+
+The loop rule and the window rule are the same at every bank count.
+
+Schedule
+========
+
+Frame and engine jobs
+---------------------
+
+The sequencer sees ``frame_start`` in the root domain and starts the frame's
+jobs. Times below are clk_half cycles h, or clk_root cycles, from that point.
+Engines and banks are driven by the tags that travel with the data, so the
+sequencer only starts jobs. Both engines have a latency of 16 clk_half cycles
+(``FWD_LAT``, ``INV_LAT``) from a job's first input cycle to its first output
+cycle, padded to exactly that figure.
+
+* DEC jobs of pairs 0 to 3 take their inputs in h = 4p to 4p+3, in every
+  frame. The engine reads 8 levels per cycle straight from the decision
+  window.
+* In round frames the 16 error words of block n are read into the transpose
+  in h = 0 to 15, and ERR jobs of victims 0 to 3 follow in h = 16+4i to
+  19+4i.
+* A WIN job enters the forward engine straight from the inverse engine's
+  window output, in a slot after the frame's DEC jobs. At 4 banks it falls in
+  the following window frame, which has no ERR jobs.
+
+The banks run in lockstep. F0 is the cycle in which a bank's 16th X word
+arrives, about 34 half cycles (68 root cycles) after the frame start. Cycles
+below are root cycles from F0.
+
+* Filter pass, 48 products in order victim i, local bin q, aggressor j:
+  ``u_coef_a`` is read in F0 to F0+23 (victims 0 and 1) and ``u_coef_b`` in
+  F0+24 to F0+47 (victims 2 and 3).
+* As soon as a victim's sums are complete, its 4 words go to the inverse
+  engine as one EST job of 4 clk_half cycles.
+* In round frames the bank loads X(n-4) for its local bins of all four pairs
+  from the history (16 words) and takes E(n) from the ERR jobs. It then does
+  24 read-modify-writes per memory, ``u_coef_a`` from F0+24 and ``u_coef_b``
+  from F0+48. Reads are on even offsets and writes on odd offsets from the
+  memory's start, and a write lands three cycles after its read (read
+  register, two update stages, write register). The last write is at F0+73
+  for ``u_coef_a`` and F0+97 for ``u_coef_b``. The windowed term goes first
+  in its memory.
+* After the read-modify-write of the windowed term and after the frame's last
+  EST job, the bank sends sat19(rs(W', 4)) of its words as a WIN job.
+* The window return (4 words of 46 bits per bank) is held in the bank and
+  written in the window frame from F0+50 on, after that frame's filter reads.
+  It is dropped if the sequencer does not flag the frame as this round's
+  window frame.
+* After ``rst_root`` the bank clears all 32 words of both memories (32 cycles)
+  and raises ``clear_done``.
+
+Each bank has two complex multipliers, one for the words of each memory. The
+filter products of ``u_coef_b`` (F0+24 to F0+47) meet the gradient products
+of ``u_coef_a`` in the same cycles, and a single multiplier would need 96
+products in an 88-cycle frame.
+
+Slot table
+----------
+
+The table gives the load on each resource in one frame at 4 banks, against
+its capacity in frames of 88 and 92 root cycles. A frame of 92 cycles has 4
+more idle root cycles (2 half cycles, 1 qtr cycle) and nothing else changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 12 13 13
+
+   * - Resource (clock)
+     - Use per frame
+     - Load
+     - Capacity at 88
+     - Capacity at 92
+   * - Forward engine (half)
+     - DEC 16, ERR 16 in round frames, WIN 4 in window frames
+     - 32
+     - 44
+     - 46
+   * - Inverse engine (half)
+     - EST 16, WIN 4 in round frames
+     - 20
+     - 44
+     - 46
+   * - Each bank multiplier (root)
+     - 24 filter, 24 gradient products in round frames
+     - 48
+     - 88
+     - 92
+   * - ``u_coef_a`` (root)
+     - filter reads F0 to F0+23, read-modify-writes F0+24 to F0+73 (48
+       accesses), window writes from F0+50 in window frames
+     - 72
+     - 88
+     - 92
+   * - ``u_coef_b`` (root)
+     - filter reads F0+24 to F0+47, read-modify-writes F0+48 to F0+97,
+       window writes from F0+50 in window frames
+     - 72
+     - 88
+     - 92
+   * - History write, each memory (half)
+     - 16 words of DEC output in even frames
+     - 16
+     - 44
+     - 46
+   * - History read, each memory (root)
+     - 16 reads of X(n-4) in round frames, done before F0+24
+     - 16
+     - 88
+     - 92
+   * - Error buffer write (qtr)
+     - one word per valid symbol of an even block
+     - 16
+     - 22
+     - 23
+   * - Error buffer read (half)
+     - 16 reads into the transpose in round frames
+     - 16
+     - 44
+     - 46
+   * - Estimate buffer write (half)
+     - 16 whole words after the gather
+     - 16
+     - 44
+     - 46
+   * - Estimate buffer read (qtr)
+     - one word per valid symbol
+     - 16
+     - 22
+     - 23
+
+Register reads use whatever cycles the addressed memory has free. A window
+frame at 4 banks has no read-modify-writes, so the window writes never meet
+them. The longest busy run of either memory is 25 cycles (``u_coef_a`` from F0
+to F0+24, ``u_coef_b`` from F0+24 to F0+48), and each memory has at least 16
+free cycles in every frame of 88 cycles and is free in every cycle while the
+line is idle. The estimate timing therefore never depends on updates or
+register traffic.
+
+The operand lifetimes follow from the frame numbers. X(b-6) is written in
+frame b-6, read in frame b and overwritten in frame b+2. The errors of block
+b-2 are written while block b-2 arrives and read in h = 0 to 15 of frame b.
+Block b+2 writes the same half, and its first symbol comes at least 21 clk_qtr
+cycles after frame b starts. The decision window holds blocks n-1, n and n+1.
+Block n+2 overwrites block n-1 at least 21 cycles after frame n starts, while
+the DEC jobs finish reading within 9. The estimate buffer half of block n is
+overwritten by block n+2 about 20 clk_qtr cycles after its last read.
+
+Window path
+-----------
+
+The window of a round crosses both engines once. The WIN job leaves the bank
+about 30 half cycles after F0, the taps leave the inverse engine 16 half
+cycles later and enter the forward engine at once, and its output reaches the
+bank about F0+135 root cycles. The next frame's F0 comes at F0+88 at the
+earliest, so the return is written from that frame's F0+50 on. This is why
+the window lands one filter pass after its round. The memory has no other
+writes in the window frame, so the held words can wait for any later cycle
+before the next filter pass.
+
+Output delay, latency and turnaround
+------------------------------------
+
+The estimate of every symbol leaves the block exactly D clk_qtr cycles after
+the symbol's decision entered it. D is ``EST_DELAY_QTR`` in ``fext_pkg``. The
+line output replays the input valid pattern D cycles later, valid only for
+symbols of accepted blocks.
+
+D is the smallest delay that the first symbol of a block always meets. From
+the frame start (block start + 23) the path to symbol 0 is about:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - clk_half cycles
+   * - Frame start into the root domain, first DEC input
+     - 2
+   * - Three more DEC jobs, to the last job's first input
+     - 12
+   * - Forward latency
+     - 16
+   * - Last job's four output words and the crossbar, to F0
+     - 4
+   * - Filter pass to the last victim's sums
+     - 26
+   * - EST job of victim 3, inverse latency and its four output cycles
+     - 20
+   * - Gather and first estimate-buffer write
+     - 2
+   * - Total, symbol 0 written
+     - 82, about 41 clk_qtr cycles
+
+With the frame start at block start + 23 and one cycle each for the buffer
+read and the output flop, D = 23 + 41 + 2 = 66, which is the value in
+``fext_pkg``. Later symbols are written one half cycle apart and are due at
+least one qtr cycle apart, so symbol 0 is the binding one. The testbench
+asserts that every estimate word is written before ``fext_line_tx`` reads it.
+
+A block's 16 valid symbols span 15 to 22 cycles. The latency from a block's
+last decision in to its first estimate out is D minus that span, 44 to 51
+cycles. The largest is D - 15 = 51, inside the limit of 56.
+
+The error of symbol m of block n-4 arrives with symbol m of block n. Symbol m
+(m >= 1) of a block can arrive as late as 7 cycles after its place in a
+gap-free block, but only if the block's last symbol is in s+22, which pushes
+the next block start to s+23 at the earliest. The shortest time from a
+decision to its error is therefore 89 - 7 = 82 cycles (with the next start at
+s+22 the symbol is at most 6 late, 88 - 6 = 82). The DSP's turnaround, from
+the cycle the estimate is at the output pins to the cycle the error must be at
+the input pins, is at least 82 - D = 16 clk_qtr cycles.
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup, hold uncertainty
+     - Domain
+   * - clk_root
+     - port ``clk_root``
+     - 0.8889 ns
+     - 27 ps, 8 ps
+     - banks, crossbar, sequencer, registers
+   * - clk_half
+     - divided by 2 on the block
+     - 1.7778 ns
+     - 53 ps, 8 ps
+     - transform engines, history writes
+   * - clk_qtr
+     - divided by 4 on the block
+     - 3.5556 ns
+     - 107 ps, 8 ps
+     - line interface, buffers' line ports
+   * - clk_reg
+     - port ``clk_reg``, asynchronous
+     - 20 ns
+     - 0.5 ns, 8 ps
+     - register handshake
+   * - scan_clk
+     - port ``scan_clk``, shift only
+     - 10 ns
+     - 0.3 ns, 8 ps
+     - every scan flop in shift
+
+Divider and muxes
+-----------------
+
+``fext_clkgen`` selects ``root_clk = scan_mode ? scan_clk : clk_root`` and
+divides it with one 2-bit counter. clk_half and clk_qtr come from output muxes
+that select ``root_clk`` when ``scan_mode`` is 1, so the divider is bypassed in
+shift. The bypass leg of each mux carries a delay equal to the divider flop's
+clock-to-output, so the trees keep the same balance in both modes. clk_reg has
+its own mux to scan_clk. The generated clocks are defined on the mux outputs,
+never on a divider flop, and every divided rising edge coincides with a root
+rising edge.
+
+The counter is reset synchronously by ``rst_root``, so the divided clocks stop
+during ``rst_n`` and start from a known state after it. A four-state
+simulation therefore starts clean.
+
+``clk_sync`` is registered on ``root_clk``. When it is sampled high at root edge
+k, clk_qtr rises at edges k+8, k+12, k+16 and so on, and clk_half at k+8,
+k+10 and so on, until the next pulse. The counter is held only in the state
+after a clk_half rising edge, so a realignment stretches phases by at most 3
+root cycles in all and never shortens one. A pulse that agrees with the
+current phase changes nothing. A pulse while ``rst_root`` is asserted is
+ignored.
+
+Phase enables
+-------------
+
+The counter only makes clocks, and no data path joins it to a leaf flop.
+``fext_phase`` takes the phase from a flop in the clk_half domain that toggles
+every clk_half cycle and one in the clk_qtr domain that toggles every clk_qtr
+cycle. Root flops sample them, and the root sample changes one root cycle
+after each slow edge. From this ``fext_phase`` makes ``ph_half``, which is 1 in
+the root cycle followed by a clk_half rising edge, and ``ph_qtr`` likewise.
+
+A root signal read by a slower domain is held for a whole slow cycle and
+changes only in a cycle with ``ph_half`` (or ``ph_qtr``) equal to 1. A
+slow-domain signal is sampled by root flops in every root cycle. A
+realignment that moves the phase makes the prediction wrong once, and a root
+value can then be captured on two slow edges. A phase-moving ``clk_sync`` is
+therefore allowed only while the line is idle, as the interface specification
+states.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - scan_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - clk_root, clk_half, clk_qtr, clk_reg
+   * - shift
+     - 1
+     - 1
+     - scan_clk on every tree, dividers bypassed
+
+Resets
+------
+
+``rst_n`` resets the root, half and qtr domains through ``fext_rstgen``. Each
+domain has a 2-stage synchronizer that asserts asynchronously and releases on
+its own clock, giving the active-high synchronous resets ``rst_root``,
+``rst_half`` and ``rst_qtr``. Every functional flop is reset synchronously,
+because the kit's scan flops have no reset pin. The half and qtr domains
+receive their reset edges after ``rst_root`` releases the divider, within two
+of their own cycles. ``rst_reg_n`` resets the clk_reg domain alone through its
+own synchronizer (``rst_reg``). ``fext_rstgen`` also gives ``root_in_reset`` to
+the clk_reg domain. It is set asynchronously when ``rst_n`` falls and released
+2 clk_reg edges after ``rst_n`` rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Reset
+     - Minimum length
+     - Reason
+   * - ``rst_n``
+     - 8 clk_qtr periods (32 clk_root cycles) and 3 clk_reg cycles
+     - Covers the root synchronizer and the stop of the divider, and keeps
+       ``root_in_reset`` high across a whole capture and wait of the register
+       side. At the nominal clocks the clk_reg term, 60 ns, is the longer.
+   * - ``rst_reg_n``
+     - 4 clk_reg cycles
+     - Covers the 2-stage synchronizer and the handshake's request and
+       acknowledge flops.
+
+Memories are not reset. After ``rst_root`` the banks clear every coefficient
+word, and the register side forwards no request until ``READY``.
+
+Clock gates
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Functional enable
+   * - one per bank
+     - clk_root
+     - ``bank_clk_en``: from the frame start for 280 root cycles, while any
+       bank is busy, and while ``rst_root``
+   * - forward engine
+     - clk_half
+     - ``fwd_clk_en``: from the frame start for 200 root cycles, and while
+       reset
+   * - inverse engine
+     - clk_half
+     - ``inv_clk_en``: from the frame start for 200 root cycles, and while
+       reset
+
+Each gate is the kit's ICG behind ``fext_clock_gate``, with ``scan_en`` on its
+test enable. The enable is forced on while its domain is in reset, so the
+gated flops see their reset edges.
+
+Unscanned flops
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Reason
+   * - Divider counter and the ``clk_sync`` register in ``fext_clkgen``
+     - They make the clocks. In shift the divided clocks are bypassed, and
+       scanning them would put clock generation on the chains.
+   * - Reset synchronizers in ``fext_rstgen``, including ``root_in_reset``,
+       and any ``fext_sync`` with an asynchronous reset
+     - They assert asynchronously, and the kit's scan flop has no set or reset
+       pin.
+
+The clock muxes and clock gates hold no flops. Every other flop, including the
+data synchronizers and the phase toggle flops, is a scan flop.
+
+Floorplan
+=========
+
+The die is a rectangle 1.6 times taller than wide. The core is inset 2 um on
+every side and holds rows of 0.27 um. It is sized for 53% starting
+utilization of the synthesized netlist with scan flops::
+
+   core area  = (standard-cell area + macro area) / 0.53
+   (W - 4)(1.6 W - 4) = core area,   die W x 1.6 W
+
+The twelve macros take 1,217.2 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - fakeram_32x46
+     - 6.08 x 11.2
+     - 8
+     - 544.8
+   * - fakeregfile_32x46
+     - 6.08 x 16.8
+     - 2
+     - 204.3
+   * - fakeregfile_64x64
+     - 8.36 x 28.0
+     - 2
+     - 468.2
+
+The first synthesis sets the final outline. The planning estimate of about
+10,600 um2 of standard cells gives the first column below.
+
+.. list-table:: Outline, from the first synthesis
+   :header-rows: 1
+
+   * - Figure
+     - Planning estimate
+     - First synthesis
+   * - Standard-cell area
+     - 10,600 um2
+     - to be measured
+   * - Core area
+     - 22,300 um2
+     - to be measured
+   * - Die (W x H)
+     - 121.3 x 194.1 um
+     - to be measured
+   * - Core (W x H)
+     - 117.3 x 190.1 um
+     - to be measured
+   * - Rows
+     - 704
+     - to be measured
+
+The floorplan follows the data flow from the west edge to the banks in the
+east and back.
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 26 30 22 22
+
+   * - Instance
+     - Place
+     - Orientation
+     - Pins face
+   * - ``u_err_buf``
+     - west strip, north half
+     - mirrored
+     - east
+   * - ``u_est_buf``
+     - west strip, south half
+     - mirrored
+     - east
+   * - ``u_hist_lo``, ``u_hist_hi``
+     - core centre, stacked north to south
+     - mirrored
+     - east, towards the banks
+   * - ``u_bank[b].u_coef_a``, ``u_coef_b``
+     - east core edge, stripe of bank b, a above b
+     - unmirrored
+     - west, into the bank
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Region
+     - Units
+   * - West strip
+     - ``fext_line_rx`` by the error buffer, ``fext_line_tx`` by the estimate
+       buffer, the line registers at the pins
+   * - North middle
+     - ``fext_fwd_xform``, next to the error buffer
+   * - South middle
+     - ``fext_inv_xform``, next to the estimate buffer
+   * - Centre
+     - ``fext_xbar``, ``fext_seq``, ``fext_hist``, ``fext_phase``, with
+       ``fext_clkgen`` at the core centre so that all three trees start at one
+       point
+   * - East half
+     - four bank stripes from north (bank 0) to south, each a quarter of the
+       core height and as wide as the bank's synthesized area needs
+   * - North edge centre
+     - ``fext_regs`` under its pins
+
+Every macro pin is on one edge in M4, and the macros obstruct M1 to M4. A
+keep-out of 5 um is left in front of each pin edge for hold buffers, and
+stacked macros are at least 2 um apart, with soft blockages over the channels.
+Signals use M1 to M7. M8 and M9 are left to the chip grid.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports, north to south or west to east
+     - Count
+   * - West
+     - ``line_dec``, ``line_err``, ``line_in_valid``, ``line_block_start``, then
+       ``clk_root``, ``clk_sync``, ``rst_n``, then ``line_est``,
+       ``line_est_valid``
+     - 94
+   * - North
+     - ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_write``, ``reg_addr``,
+       ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - 45
+   * - South
+     - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 35
+
+At the planning outline the west edge gives about 2 um per pin and the north
+edge about 2.6 um.
+
+Power grid
+==========
+
+The standard-cell rails are on M1 and M2. Straps run on M5 and M6, and M7
+straps are the block's supply pins, where the chip's M8 grid lands. Each macro
+has an M5 grid across its M4 supply pins. Static IR drop must stay within 3%
+of the supply on each rail, with 1.0 mW per 32x46 macro and 1.5 mW per 64x64
+macro (13 mW for the twelve) and the logic power from the workload run's
+activity. The drop is measured from feed points where an assumed chip M8
+grid crosses the M7 straps. The strap pitch is chosen from that analysis, and
+the integration notes state it. The chip grid's own drop comes on top of the
+block's.
+
+Timing plan
+===========
+
+The bank read path is the critical one. The memory's read data are registered
+at its pins, which leaves about 550 ps of the 889 ps period after the derated
+access. The complex multiply takes two stages and the accumulate one. The
+update takes two stages and a register in front of the memory's data pins.
+The macros have a typical view only, so sign-off derates them by 10%, and
+their inputs need 50 ps of hold at every corner.
+
+Every path among clk_root, clk_half and clk_qtr is an ordinary single-cycle
+registered path, timed between the closest pair of edges, which is one
+clk_root period. No multicycle exception is used. The enables that hold a
+root value for a whole slow cycle give extra margin but are not counted. The
+three trees are balanced to one another in both modes, with insertion of at
+most 350 ps on clk_root and 420 ps on clk_half and clk_qtr, and skew of at most
+80 ps within each clock and between launch and capture on every path among
+the three.
+
+.. list-table:: Constraints by interface
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Interface
+     - Constraint
+   * - Line ports
+     - Pin timing against clk_qtr at the boundary, input and output delay of
+       2.31 ns at most and 0 at least, divider and tree latency counted. This
+       leaves 1.24 ns per cycle, less the 107 ps uncertainty, OCV and the tree
+       latency, for the input and output flops and wire.
+   * - Register ports
+     - 8 ns input and output delay against clk_reg.
+   * - clk_reg to clk_root and back
+     - ``set_max_delay`` of one destination period on the synchronized
+       handshake and the held data, with ``set_false_path -hold``, because the
+       clocks are asynchronous and the handshake keeps the data stable.
+   * - Ports
+     - Driven by an x2 buffer, 5 fF load on each output.
+
+Slow-corner setup is closed with scan flops, clock gates, 5% OCV and the
+uncertainties above. RVT and LVT are the base flavours, and SLVT is used only
+where repair needs it, at most 28% of cells.
+
+Scan
+====
+
+The block has full scan with 16 chains between ``scan_in`` and ``scan_out``.
+After the floorplan the flops are swapped to SDFHx1, which has only a QN
+output, so each chain inverts at every flop and the expected shift-out value
+depends on the chain's length. Chains are stitched by location after a first
+global placement and balanced to within one flop. A chain stays on one clock
+tree where it can, and has a lockup latch where it passes from one tree to
+another. In shift every tree is driven by scan_clk and every clock gate is
+held open by ``scan_en``. The chain lengths come from the first stitched
+netlist (to be measured). The project's shift simulation runs through every
+chain.
