@@ -28,17 +28,11 @@ module fext_bank_update #(
     return (s == 4'd0) ? 1'b0 : value[s - 4'd1];
   endfunction
 
-  function automatic logic signed [23:0] leak_coef(input logic signed [22:0] value, input logic [3:0] s);
-    logic signed [22:0] shifted;
-    logic [15:0]        low;
-    logic               lsb;
-    shifted = value >>> s;
-    low = value[15:0];
-    lsb = low[s - 4'd1];
+  function automatic logic signed [22:0] leak_part(input logic signed [22:0] value, input logic [3:0] s);
     if (s == 4'd0) begin
-      return 24'(value);
+      return '0;
     end
-    return 24'(value) - 24'(shifted) - 24'(lsb);
+    return value >>> s;
   endfunction
 
   function automatic logic [22:0] sat23(input logic signed [26:0] value);
@@ -71,9 +65,13 @@ module fext_bank_update #(
     end
   end
 
-  // Shift the gradient and remove the leakage term
-  logic signed [23:0] kept_re_q;
-  logic signed [23:0] kept_im_q;
+  // Shift the gradient and the leakage term
+  logic signed [22:0] coef_re_q;
+  logic signed [22:0] coef_im_q;
+  logic signed [22:0] leak_re_q2;
+  logic signed [22:0] leak_im_q2;
+  logic               leak_carry_re_q;
+  logic               leak_carry_im_q;
   logic signed [24:0] grad_re_q;
   logic signed [24:0] grad_im_q;
   logic               carry_re_q;
@@ -81,15 +79,23 @@ module fext_bank_update #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      kept_re_q <= '0;
-      kept_im_q <= '0;
+      coef_re_q <= '0;
+      coef_im_q <= '0;
+      leak_re_q2 <= '0;
+      leak_im_q2 <= '0;
+      leak_carry_re_q <= 1'b0;
+      leak_carry_im_q <= 1'b0;
       grad_re_q <= '0;
       grad_im_q <= '0;
       carry_re_q <= 1'b0;
       carry_im_q <= 1'b0;
     end else begin
-      kept_re_q <= leak_coef(coef[22:0], leak_re_q);
-      kept_im_q <= leak_coef(coef[45:23], leak_im_q);
+      coef_re_q <= coef[22:0];
+      coef_im_q <= coef[45:23];
+      leak_re_q2 <= leak_part(coef[22:0], leak_re_q);
+      leak_im_q2 <= leak_part(coef[45:23], leak_im_q);
+      leak_carry_re_q <= round_bit(coef[15:0], leak_re_q);
+      leak_carry_im_q <= round_bit(coef[38:23], leak_im_q);
       grad_re_q <= shift_grad(grad_re, step_re_q);
       grad_im_q <= shift_grad(grad_im, step_im_q);
       carry_re_q <= round_bit(grad_re[15:0], step_re_q);
@@ -98,11 +104,12 @@ module fext_bank_update #(
   end
 
   // Add and saturate
+  // W - rs(W, leak) + rs(G, step) in one three-operand sum, with both rounding bits.
   logic signed [26:0] sum_re;
   logic signed [26:0] sum_im;
 
-  assign sum_re = 27'(kept_re_q) + 27'(grad_re_q) + 27'(carry_re_q);
-  assign sum_im = 27'(kept_im_q) + 27'(grad_im_q) + 27'(carry_im_q);
+  assign sum_re = 27'(coef_re_q) - 27'(leak_re_q2) + 27'(grad_re_q) - 27'(leak_carry_re_q) + 27'(carry_re_q);
+  assign sum_im = 27'(coef_im_q) - 27'(leak_im_q2) + 27'(grad_im_q) - 27'(leak_carry_im_q) + 27'(carry_im_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -111,4 +118,5 @@ module fext_bank_update #(
       coef_new <= {sat23(sum_im), sat23(sum_re)};
     end
   end
+
 endmodule
