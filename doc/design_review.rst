@@ -6,9 +6,17 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults they could show (DR rows). A second reading of the plan gave five
 more cases (SR rows). The CH rows are later changes to the architecture,
-each with the case in the earlier plan that it answers. Every row gives the
-fix now in the design plan and the test or run that covers it. "Planned"
-means that the test or run is not written or has not run yet.
+each with the case in the earlier plan that it answers, and the VF rows are
+faults that verification of the RTL found. Every row gives the fix now in
+the design plan and the test or run that covers it.
+
+The testbench has six runs: workload, converge, resets, regs, framing and
+sync. Sign-off repeats all of them except converge with a second seed. Every
+run passes in Verilator and in the four-state simulator, and sign-off's bench
+check passes with ``bench_root_cycles_per_block`` 89 and
+``bench_latency_qtr_cycles`` 52. Every run compares each valid estimate and
+each coefficient read with the reference model. "Planned" means that the test
+or run is not written or has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -24,12 +32,12 @@ means that the test or run is not written or has not run yet.
        the round's products were formed, so each bank would hold two rounds
        of operands.
      - Serious
-     - From 4 to 7 banks only even spectra and even error blocks are stored,
-       each for four blocks. The bank keeps the round's E and streams X(n-4)
-       from the history.
-     - Operand-lifetime assertion on every history and error-buffer word in
-       the workload run (planned). Cell count of ``fext_bank`` in the first
-       synthesis (planned).
+     - From 4 to 7 banks only even spectra and even error blocks (from block
+       4 on) are stored, each for four blocks. The bank keeps the round's E
+       and loads X(n-4) from the history.
+     - Every run, against the model (passes). ``fext_bank`` is about 21,600
+       cells in trial synthesis. Operand-lifetime assertion on every history
+       and error-buffer word (planned).
    * - DR-2
      - One bin per history word meant 64 writes per frame against 44 half
        cycles.
@@ -43,8 +51,8 @@ means that the test or run is not written or has not run yet.
      - Serious
      - The inverse engine gathers all four victims and writes whole words,
        and the forward engine reads the errors into a 16 x 32-bit transpose.
-     - Port-occupancy assertions on both line buffers and
-       ``FIGURE root_cycles_per_block`` at most 90 (planned)
+     - Workload run, ``FIGURE root_cycles_per_block`` 89 against at most 90
+       (passes). Port-occupancy assertions on both line buffers (planned).
    * - DR-4
      - The window removed the old tail, so taps 16 to 31 of the windowed term
        kept the round's own update.
@@ -59,44 +67,47 @@ means that the test or run is not written or has not run yet.
        negative error turnaround.
      - Serious
      - Errors are aligned four blocks after their decisions and D is 66,
-       which gives a latency of 44 to 51 and a turnaround of at least 16
-       clk_qtr cycles.
-     - DSP model in the testbench returns each error at the least turnaround,
-       workload run prints ``FIGURE latency_qtr_cycles`` (planned)
+       which gives a latency of 45 to 52 and leaves the DSP 15 cycles from
+       sampling an estimate to driving its error (82 - D = 16 edges).
+     - Workload run, errors four blocks after their decisions with the
+       burstiest admitted patterns, ``FIGURE latency_qtr_cycles`` 52
+       against 56 (passes)
    * - DR-6
      - The kit's scan flops have no reset pin, and gated domains saw no clock
        during reset, leaving X on memory enables.
      - Serious
      - Synchronous resets everywhere except the unscanned synchronizers, and
        each clock gate is forced on while its domain is in reset.
-     - Four-state run from all X with each reset at its minimum length, no
-       control output or gate enable unknown after release. Netlist query
-       that every other flop is a scan flop. (planned)
+     - Every run in the four-state simulator starts from power-up with both
+       resets near their minimum length and fails on an unknown line or
+       register output (passes). Gate enables unknown after release, and the
+       netlist query that every other flop is a scan flop (planned).
    * - DR-7
      - A root reset in flight let ``reg_ack`` rise with cleared read data.
      - Serious
      - The clk_reg side owns the handshake, captures read data in its own
        register and checks the root-reset flag before acknowledging (see
        SR-5).
-     - ``rst_n`` swept over every root-cycle offset around the acknowledge of
-       a read and a write (planned)
+     - Resets run, ``rst_n`` at 46 offsets around a read acknowledge and 16
+       around a write acknowledge (passes)
    * - DR-8
      - A coefficient read with the line idle was never acknowledged, and
        ``rst_reg_n`` left a stale read to answer a later request.
      - Serious
      - Reads use any free memory cycle, so they need no frame (see CH-3).
        ``rst_reg_n`` drops the pending request, and the acknowledge time is
-       bounded at 12 clk_reg cycles.
-     - Read with the line idle after ``rst_n``, and a read, ``rst_reg_n``
-       and a status read in the first cycle after it (planned)
+       bounded at 8 clk_reg cycles.
+     - Regs and resets runs, reads with the line idle after ``rst_n``, a
+       coefficient read cut by ``rst_reg_n`` and accesses right after it
+       (pass)
    * - DR-9
      - A late or missing block start made the output replay stale estimates
        as valid.
      - Serious
      - A frame starts only for a complete, accepted block, and the output is
        valid only for the symbols of accepted blocks.
-     - Runs that stop the line after a block and delay a block start by 1 to
-       30 clk_qtr cycles (planned)
+     - Framing run, the line stopped after a block and block starts 1 to 30
+       clk_qtr cycles late (passes)
    * - DR-10
      - A burst of 64 valid symbols brought frames 16 clk_qtr cycles apart and
        cut the running frame.
@@ -104,21 +115,23 @@ means that the test or run is not written or has not run yet.
      - Block starts at least 22 clk_qtr cycles apart with exactly 16 valid
        symbols, any other pattern is a framing error, and a running frame is
        never cut (see SR-1).
-     - Even and burstiest admitted valid patterns, a start on the 2nd and the
-       15th valid symbol, and a doubled start (planned)
+     - Workload run with the even, front, back and random patterns, and
+       framing run with a start on the 2nd and the 15th valid symbol, a
+       doubled start, a 17th symbol and a short block (pass)
    * - DR-11
      - The cell estimate missed 50,000 cells even at 4 banks.
      - Serious
-     - Three-multiplier complex products and constant twiddle multipliers.
-       The first synthesis sets ``NUM_BANKS`` and the stated size.
-     - Cell count with scan at the first synthesis, recorded with the runs
-       (planned)
+     - None within the requirement. The smallest setting, 4 banks, is about
+       159,000 cells, so ``NUM_BANKS`` stays at 4, the nearest to 50,000,
+       and the plan states the size and where it goes.
+     - First synthesis, 158,968 cells, 26,817 of them registers, and
+       23,162.8 um2 of cell area
    * - DR-12
      - The update into the memory's data pins took about 1,000 ps in one
        stage.
      - Serious
      - Two update stages and a register at the data pins, so a write lands
-       three cycles after its read.
+       five cycles after its read.
      - Placed slow-corner timing of the bank, and fast-corner hold at the
        memory pins (planned)
    * - DR-13
@@ -127,36 +140,39 @@ means that the test or run is not written or has not run yet.
      - Minor
      - Step, leak and freeze are sampled once per round, at the start of its
        round frame.
-     - Register write swept over every root cycle of two frames (planned)
+     - Regs run, CTRL and FREEZE written at random times over 150 blocks of
+       rounds (passes)
    * - DR-14
      - The first round used decisions from before framing.
      - Minor
      - Samples before block 0 count as 0, and the first round pairs E(6)
        with X(2).
-     - Coefficients after the first rounds from a random start state, against
-       the model (planned)
+     - Workload and converge runs, estimates from block 9 on and coefficient
+       reads after the first rounds (pass)
    * - DR-15
      - A divider stall kept a phase enable high for several root cycles and
        loaded the crossbar twice.
      - Minor
      - The counter stalls only after a clk_half rising edge, and the phase
        enables come from toggle flops (see SR-3).
-     - ``clk_sync`` at each phase in each divider state, asserting one enable
-       per half period (planned)
+     - Sync run, ``clk_sync`` at each of the four phases between blocks,
+       with the RTL's phase assertions in the four-state simulator (passes).
+       An assertion of one enable per half period in each divider state
+       (planned).
    * - DR-16
      - A full-scale term overflowed the 24-bit engine word in the window.
      - Minor
      - The window input is rs(W', 4) with sat19 and the result is shifted
-       back with sat23. The inverse engine's second radix-4 stage is 25 bits,
-       because any 19-bit full-scale input, from the filter or the window,
-       reaches about 11.6M there.
+       back with sat23. Both engines widen every word by the growth of its
+       stage, to 29 bits in the forward engine and 27 in the inverse engine,
+       so no 19-bit input overflows either of them.
      - Window of a full-scale term with adversarial signs, and an inverse
        job at full scale, against the model (planned)
    * - DR-17
      - The die was sized as if it were the core.
      - Minor
-     - The die is the core plus its 2 um inset, 1.6:1, from 53% starting
-       utilization.
+     - The die is the core plus its inset of 2.052 um in x and 2.160 um in
+       y, 1.6:1, from 53% starting utilization with scan flops counted.
      - Floorplan check of die, core and starting utilization in CI (planned)
    * - DR-18
      - The block's 3% IR drop adds to the chip grid's own drop.
@@ -182,7 +198,7 @@ means that the test or run is not written or has not run yet.
      - Rounds every block from 6 banks went beyond the requirements.
      - Minor
      - Rounds every other block from 4 to 7 banks and every block at 8.
-     - Model at 4 and 8 banks, RTL at 4 (planned)
+     - RTL at 4 banks in every run. Model at 8 banks (planned).
    * - SR-1
      - A block with its idle cycles early, followed by a gap-free block,
        started frames 64 root cycles apart.
@@ -190,16 +206,16 @@ means that the test or run is not written or has not run yet.
      - Each frame starts 23 clk_qtr cycles after its block start, one cycle
        after the last symbol can arrive, so frames are at least 88 root
        cycles apart.
-     - Burstiest admitted pattern in the workload run, with a frame-spacing
-       assertion (planned)
+     - Workload run with the burstiest admitted patterns, and the
+       frame-spacing assertion in ``fext_seq`` (passes)
    * - SR-2
      - With errors three blocks after their decisions, a legal pattern left
        the DSP no time to return an error.
      - Serious
      - Errors are aligned four blocks after their decisions, the gradient
        pairs E(n) with X(n-4), and rounds start at error block 6.
-     - DSP model at the least turnaround of 16 clk_qtr cycles with the
-       tightest admitted pattern (planned)
+     - Workload run, errors four blocks after their decisions with the
+       tightest admitted patterns (passes)
    * - SR-3
      - Phase enables from the divider counter joined the start of the trees
        to their leaves and could not meet 80 ps of skew.
@@ -207,15 +223,16 @@ means that the test or run is not written or has not run yet.
      - The phase comes from toggle flops in the slow domains sampled by
        clk_root leaf flops, and the counter only makes clocks. A
        phase-moving ``clk_sync`` is then allowed only while the line is idle,
-       because it can repeat one root-to-slow transfer.
-     - Skew and crossing timing after clock tree synthesis, and ``clk_sync``
-       in every divider state while idle (planned)
+       because it can disturb a transfer between the clocks in flight.
+     - Sync run, ``clk_sync`` at each phase between blocks where no estimate
+       is due (passes). Skew and crossing timing after clock tree synthesis
+       (planned).
    * - SR-4
      - A coefficient read over three accesses could mix two rounds.
      - Minor
      - COEF0 copies the whole 46-bit word into a holding register, and COEF1
        and COEF2 read from it.
-     - Coefficient reads across rounds, against the model (planned)
+     - Regs run, coefficient reads during rounds against the model (passes)
    * - SR-5
      - ``rst_n`` between the acknowledge's synchronizer and capture gave
        ``reg_ack`` with cleared data and no sign of reset.
@@ -223,37 +240,41 @@ means that the test or run is not written or has not run yet.
      - The clk_reg side waits one cycle after capture and acknowledges only
        if the asynchronously set root-reset flag stayed clear. Otherwise it
        completes with ``reg_rdata`` 0 and STATUS.ROOT_RESET.
-     - ``rst_n`` in each clk_reg cycle of a read and a write (planned)
+     - Resets run, ``rst_n`` swept over the clk_reg cycles of a read and a
+       write (passes)
    * - CH-1
-     - The window's trip through both engines ends about 135 root cycles
+     - The window's trip through both engines ends about 130 root cycles
        after F0, after the next filter pass, so it could not land with its
        round.
      - Serious
      - The window lands one filter pass after its round. Pass n+3 sees W'
        and pass n+4 sees W''.
-     - Model and testbench compare coefficients at every filter pass
-       (planned)
+     - Every run, estimates of every filter pass against the model (passes)
    * - CH-2
      - One multiplier per bank needed 48 filter and 48 gradient products in
        88 cycles.
      - Serious
-     - Two multipliers per bank, one for each coefficient memory.
-     - Bank cell count and placed timing (planned)
+     - Two multipliers per bank, one for filter products and one for
+       gradient products, each shared by the two memories.
+     - Bank of about 21,600 cells in trial synthesis. Placed timing
+       (planned).
    * - CH-3
      - Idle frames on their own timer had to hand over to processing frames
        at slot boundaries, a hazard of its own.
      - Minor
      - No idle frames. Register reads use free memory cycles, at least 16
        per frame and every cycle while the line is idle.
-     - Acknowledge-time check in the register runs (planned)
+     - Regs and resets runs, reads with the line idle and during rounds
+       (pass). A check of the acknowledge time against its bound (planned).
    * - CH-4
      - A divider that ran during ``rst_n`` started from an unknown state in
        four-state simulation.
      - Minor
-     - The divider is held during ``rst_n`` and starts after it. The half and
-       qtr domains get their reset edges after the release, with their clock
-       gates forced on.
-     - Four-state run from all X (planned)
+     - The divider runs for the first 8 root edges of a reset, so the half
+       and qtr domains see their resets, and then stops in state 0 until the
+       release. A shift register counts the 8 edges and settles from an
+       unknown power-up state.
+     - Every run in the four-state simulator, from power-up (passes)
    * - CH-5
      - Multicycle exceptions on the crossings among the three synchronous
        clocks each needed an enable assertion and left paths relaxed.
@@ -262,3 +283,27 @@ means that the test or run is not written or has not run yet.
        single-cycle registered path timed over one clk_root period, with no
        multicycle path.
      - Crossing report at both corners in both modes (planned)
+   * - VF-1
+     - The split twiddles held 16384 (-j) exp(+j 2 pi k/32), so the forward
+       transform was not a DFT (bin 1 of an impulse at s[1] came out
+       conjugated), and the coefficients converged by a factor of 4.6 only.
+       Found by the converge run.
+     - Serious
+     - T32[k] = (round(-16384 sin(2 pi k/32)), round(-16384 cos(2 pi k/32))),
+       that is 16384 (-j) exp(-j 2 pi k/32), in the package. The model takes
+       its tables from the package, so only convergence could show the
+       fault.
+     - Converge run, error power from 88.8 to 2.3 in 64 blocks (passes)
+   * - VF-2
+     - A block start 30 to 39 clk_qtr cycles after the previous one brought
+       a round's window taps into the forward engine during the next frame's
+       DEC jobs, and both jobs were corrupted. Found by a unit test of the
+       sequencer.
+     - Serious
+     - The forward engine holds the window taps until no command job runs
+       and queues one command that meets a running window job. Command jobs
+       keep priority, so a window never meets DEC or ERR jobs at any frame
+       spacing.
+     - Framing run with seed 5, whose late starts hold the window taps
+       behind DEC jobs (passes). A command queued behind a window job
+       (planned).

@@ -137,7 +137,9 @@ Ports
        stitched
 
 The modes are func (``scan_mode`` 0, ``scan_en`` 0) and shift (``scan_mode``
-1, ``scan_en`` 1). Everything below describes func mode.
+1, ``scan_en`` 1). The resets reach the flops through their synchronizers in
+both modes, so in shift mode you hold ``rst_n`` and ``rst_reg_n`` high.
+Everything below describes func mode.
 
 Clock alignment
 ===============
@@ -159,9 +161,10 @@ ignored.
 A pulse that moves the phase is allowed only while the line is idle, that is
 after the last valid estimate of the last accepted block has left and before
 the next block start. A pulse that agrees with the current phase may come at
-any time. A phase-moving pulse during traffic can repeat a transfer from the
-root domain to the slower ones, and the estimates and coefficients are not
-defined after it until the next ``rst_n``.
+any time. The clk_root logic learns the phase of clk_half and clk_qtr from
+toggle flops, so a phase-moving pulse during traffic can disturb a transfer
+between the clocks that is in flight, and the estimates and coefficients are
+not defined after it until the next ``rst_n``.
 
 Line interface
 ==============
@@ -227,26 +230,31 @@ Estimates
 ---------
 
 The estimate of every symbol leaves exactly D = 66 clk_qtr cycles after the
-symbol's decision entered. If you drive a decision in the cycle after edge e,
-the block drives its estimates in the cycle after edge e + 66, with
-``line_est_valid`` 1. The output therefore replays the input valid pattern 66
-cycles later, valid only for the symbols of accepted blocks. When
-``line_est_valid`` is 0, ``line_est`` is 0.
+symbol's decision entered. D counts edges from the edge at which the input
+registers capture the decision to the edge at which the output flops launch
+the estimate. If you drive a decision in the cycle after edge e, it is
+captured at edge e + 1 and its estimate is launched at edge e + 67 with
+``line_est_valid`` 1, so you sample it 67 of your cycles after you drove the
+decision. The output therefore replays the input valid pattern 66 cycles
+later, valid only for the symbols of accepted blocks. When ``line_est_valid``
+is 0, ``line_est`` is 0.
 
-The latency from a block's last decision in to its first estimate out is 44
-to 51 cycles, depending on how the block's idle cycles fall, against the limit
-of 56.
+The latency from the cycle in which you drive a block's last decision to the
+cycle in which you sample its first estimate is 45 to 52 cycles, depending on
+how the block's idle cycles fall, against the limit of 56.
 
 Errors
 ------
 
 The errors on ``line_err`` that arrive with the valid symbols of block n
-belong to the decisions of block n-4, symbol for symbol. Each error must be
-at the input pins at least 16 clk_qtr cycles after the estimate of its symbol
-was at the output pins. This is the shortest gap that any admitted valid
-pattern leaves with D = 66. The block uses errors only from block 6 of a
-numbering run on, and at 4 banks only those of even blocks, but you send
-errors with every valid symbol.
+belong to the decisions of block n-4, symbol for symbol. With the tightest
+admitted valid pattern the error of a symbol is due 15 cycles after the cycle
+in which you sample its estimate. If you sample the estimate in cycle k, you
+drive the error in cycle k + 15. This is the shortest gap that any admitted
+valid pattern leaves with D = 66, because the error is captured at least
+82 - D = 16 edges after the estimate is launched. The block uses errors only
+from block 6 of a numbering run on, and at 4 banks only those of even blocks,
+but you send errors with every valid symbol.
 
 Register port
 =============
@@ -254,8 +262,8 @@ Register port
 Handshake
 ---------
 
-The port is a four-phase handshake on clk_reg. You raise ``reg_req`` with
-``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and hold them until
+The port is a level four-phase handshake on clk_reg. You raise ``reg_req``
+with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and hold them until
 ``reg_ack`` rises. The block raises ``reg_ack`` with ``reg_rdata`` valid. You
 then lower ``reg_req``, and the block lowers ``reg_ack``. A new request may
 start once ``reg_ack`` is low. On a write acknowledge ``reg_rdata`` is 0.
@@ -334,23 +342,30 @@ round.
 Acknowledge time
 ----------------
 
-Every access goes through the clk_root side, and the clk_reg side forwards a
-request only when the root side is out of reset and READY. Once READY,
-``reg_ack`` rises at most 12 clk_reg cycles after the first clk_reg edge that
-samples ``reg_req`` high. The bound is the sum of:
+Every access goes through the clk_root side. The clk_reg side forwards a
+request at the first clk_reg edge that samples ``reg_req`` high while the
+root side is out of reset and READY and the previous acknowledge has left its
+synchronizer. The last condition delays by one cycle a request that you raise
+as soon as ``reg_ack`` falls. Counted from the forwarding edge f:
 
-* 1 cycle to register and forward the request,
-* at most 5 cycles on the root side, which is 3 root cycles of synchronizer
-  and at most 100 root cycles of service (a coefficient read waits at most 25
-  root cycles for a free cycle of its memory),
-* 3 cycles for the completion to pass the clk_reg synchronizer,
-* 1 cycle to capture the read data and 1 cycle to check for a root reset,
-* 1 cycle for the acknowledge flop.
+* The root side answers within 53 clk_root cycles for a COEF0 read: 3 cycles
+  of request synchronizer, 1 to decode, at most 44 waiting for a free cycle
+  of the memory and 5 for the read. Any other access is answered within 4
+  clk_root cycles. The answer therefore reaches the clk_reg side before edge
+  f + 3, or f + 1 for any other access.
+* The acknowledge synchronizer takes 2 edges, or 3 when the first sample
+  resolves low.
+* 1 edge captures the read data.
+* 1 edge checks that the root side was not reset and raises ``reg_ack``.
 
-A memory serves a read in any cycle it is not busy. While the line is idle
-every cycle is free, so reads with the line idle meet the same bound. READY is
-reached at most 5 clk_reg cycles after ``rst_n`` rises, and READY reads as 1
-in every access that is served normally.
+``reg_ack`` therefore rises at most 7 clk_reg cycles after edge f for a COEF0
+read and at most 5 for any other access, that is at most 8 cycles after the
+first edge that samples ``reg_req`` high. The wait of 44 clk_root cycles is a
+memory busy with a round, whose reads and writes leave no free cycle for that
+long. While the line is idle every memory cycle is free, so reads with the
+line idle meet the same bound. READY is seen by the clk_reg side at most 5
+clk_reg cycles after ``rst_n`` rises, and READY reads as 1 in every access
+that is served normally.
 
 Where requests meet
 ===================
@@ -388,14 +403,13 @@ Where requests meet
      - No effect if it agrees with the current phase. A phase-moving pulse is
        allowed only while the line is idle (see Clock alignment).
    * - Request pending when ``rst_n`` falls
-     - One of three outcomes, order free. It may be acknowledged normally if
-       its data were captured and checked before the reset reached the clk_reg
-       side. If it was forwarded and not yet checked, it is completed with
-       ``reg_rdata`` 0 and ROOT_RESET set, and a write completed this way has
-       no effect after the reset. If it was not yet forwarded, it is held with
-       ``reg_ack`` low until READY and then served against the reset state.
-       Either way ``reg_ack`` rises within 17 clk_reg cycles after ``rst_n``
-       rises.
+     - If ``reg_ack`` is already high, nothing changes. A request that was
+       forwarded and not yet acknowledged is completed at the next clk_reg
+       edge with ``reg_rdata`` 0 and ROOT_RESET set, and a write completed
+       this way has no effect after the reset. A request not yet forwarded
+       is held with ``reg_ack`` low until the root side is out of reset and
+       READY, and is then served against the reset state, with ``reg_ack``
+       high within 13 clk_reg cycles after ``rst_n`` rises.
    * - Request pending when ``rst_reg_n`` falls
      - ``reg_ack`` goes low and the request is dropped. A read's result is
        discarded, and a write already forwarded may or may not take effect,
@@ -421,21 +435,24 @@ in reset.
      - What it does alone
    * - ``rst_n``
      - 8 clk_qtr periods (32 clk_root cycles) and 3 clk_reg cycles
-     - Resets the root, half and qtr domains. The divider is held, so clk_half
-       and clk_qtr stop during the reset and restart after it. Blocks in
+     - Resets the root, half and qtr domains. The divider runs on for the
+       first 8 clk_root edges of the reset and then stops, so clk_half and
+       clk_qtr stay low until the reset ends and restart after it. Blocks in
        flight are dropped and numbering restarts. CTRL, FREEZE, COEF_SEL, the
        holding register, FRAME_ERR and the round count return to their reset
        values, and every coefficient is cleared to 0 after the release. The
-       clk_reg domain is not reset, but requests wait for READY as above.
+       clk_reg domain is not reset. A request in flight is completed with
+       ``reg_rdata`` 0 and ROOT_RESET, and new requests wait for READY.
    * - ``rst_reg_n``
      - 4 clk_reg cycles
      - Resets the clk_reg domain. ``reg_ack`` is 0, the handshake returns to
-       idle, ROOT_RESET is cleared and a pending request is dropped. The
-       registers, coefficients and line interface carry on unchanged.
+       idle, ROOT_RESET is cleared and a pending request is dropped, and the
+       root side never answers it later. The registers, coefficients and line
+       interface carry on unchanged.
 
-While ``rst_n`` is low the divided clocks are stopped, so ``line_est`` and
-``line_est_valid`` keep their last values, and you ignore them. They are 0
-from at most 8 clk_root cycles after ``rst_n`` rises until the first
+The line outputs are cleared at the first clk_qtr edge of the reset, before
+the divided clocks stop. ``line_est`` and ``line_est_valid`` are therefore 0
+from at most 8 clk_root cycles after ``rst_n`` falls until the first
 estimates of a new block. Line inputs are ignored until 16 clk_root cycles
 after ``rst_n`` rises.
 
@@ -447,15 +464,16 @@ after ``rst_n`` rises.
      - Outcome
    * - Register request in the first clk_reg cycle after ``rst_n`` rises
      - Held with ``reg_ack`` low until READY, then served. Reads return reset
-       values and coefficients read 0. ``reg_ack`` rises within 17 clk_reg
+       values and coefficients read 0. ``reg_ack`` rises within 13 clk_reg
        cycles after ``rst_n`` rises.
    * - Block start in the first clk_qtr cycle after ``rst_n``
      - You first pulse ``clk_sync``. A block start in the first clk_qtr cycle
        after the realigned edge k+8, and at least 16 clk_root cycles after
        ``rst_n`` rises, is accepted as block 0.
    * - Register request in the first clk_reg cycle after ``rst_reg_n`` rises
-     - Taken once the clk_reg domain leaves reset, 2 clk_reg edges after
-       ``rst_reg_n`` rises. The root side may first finish a dropped request.
-       ``reg_ack`` rises within 19 clk_reg cycles after ``rst_reg_n`` rises.
+     - Forwarded once the clk_reg domain has left reset (2 clk_reg edges
+       after ``rst_reg_n`` rises, 3 if the release resolves late) and has
+       seen READY again through its synchronizer (2 more edges). ``reg_ack``
+       rises within 13 clk_reg cycles after ``rst_reg_n`` rises.
    * - Line traffic across ``rst_reg_n``
      - Unaffected

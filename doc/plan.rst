@@ -14,9 +14,9 @@ term back to 16 taps.
 The design is one flat level ``fext`` on ASAP7, signed off at the slow corner
 (SS, 0.63 V, 100 C) with clk_root at 1.125 GHz. Its size is set by
 ``NUM_BANKS`` in ``rtl/fext_pkg.sv``, the number of complex multiply banks.
-The RTL is built and verified at 4 banks. This plan describes 4 to 8 banks so
-that the count can move after synthesis, and the reference model runs at any
-of them.
+The RTL is built and verified at 4 banks, the setting that the first
+synthesis kept (see Size). This plan also describes 5 to 8 banks, and the
+reference model runs at any of them.
 
 Data flow
 =========
@@ -66,7 +66,7 @@ jobs) and is written one frame later.
    * - ``fext_fwd_xform``
      - gated clk_half
      - 32-point real forward transform, one job every 4 half cycles, 16 x
-       32-bit transpose of the error words
+       32-bit transpose of the error words, held window taps
    * - ``fext_inv_xform``
      - gated clk_half
      - Inverse transform, estimate gather (480 bits) and whole-word writes of
@@ -139,7 +139,9 @@ An accepted block's processing frame starts in cycle s+23 (``frame_start``,
 one clk_qtr cycle). Consecutive block starts are at least 22 cycles apart, so
 frames are at least 22 clk_qtr cycles (88 clk_root cycles) apart whatever the
 valid pattern inside each block. An evenly spread pattern (64 valid symbols in
-every 90 root cycles) gives 22 or 23 cycles, that is 88 or 92 root cycles.
+every 90 root cycles) gives 22 or 23 cycles, that is 88 or 92 root cycles. The
+workload run, which mixes the admitted patterns, takes 88 to 89 root cycles
+per block on average.
 
 Block numbering
 ---------------
@@ -306,22 +308,26 @@ W' and pass n+4 sees W''. If processing frame n+3 does not happen in the same
 numbering run, the window is dropped and W' stays.
 
 The shift by 4 brings a 23-bit term into the 19-bit range that the inverse
-engine takes from the filter, and the shift back restores its scale. No word
-overflows its engine:
+engine takes from the filter, and the shift back restores its scale.
 
-* Forward engine inputs are 5-bit levels, 8-bit errors, or 16 window taps of
-  19 bits followed by 16 zeros. The largest sum, F + H, is twice a bin of the
-  real transform, at most 2 x 16 x (2^18 - 1) = 8,388,576 for taps, inside
-  the 24-bit range of 8,388,607. Bins 0 and 16 are formed without the split.
-  U is at most 16 x 2^18 = 2^22, so it fits 24 bits, and the shift back goes
-  through sat23.
-* Inverse engine inputs are 19 bits from either the filter or the window.
-  Zi stays below 2^19 (1 + sqrt 2), about 1.27M, and the first radix-4
-  stage with its twiddles stays below 7.2M. The sums of the second radix-4
-  stage, which are the samples y2, can reach 2^18 (2 + 30 sqrt 2), about
-  11.6M, when every bin is at full scale with aligned phase. The inverse
-  engine therefore carries 25-bit words from its second radix-4 stage to the
-  output rounding. Every other engine word is 24 bits.
+Both engines take inputs of at most 19 bits and widen every internal word by
+the growth of its stage: 2 bits for each radix-4 sum of four words, 1 bit for
+a twiddle product (a rotation can grow a component by up to sqrt 2), and 1 bit
+for each sum of two words in the real split. No input of 19 bits can
+therefore overflow either engine, whatever its values, and only the output
+rules (sat16, sat19, sat10) limit a result.
+
+* The forward engine carries 22 bits after the first radix-4 stage, 24 bits
+  out of the 16-point core, 25 and 26 bits in G and F of the split, up to 29
+  bits in the sum that forms F + H, and 27 bits in the bin words. DEC and ERR
+  outputs are sat16. A WIN output is passed as the low 24 bits of the bin
+  word, which is exact because a window job has 16 taps of 19 bits and 16
+  zeros, so every component of U is at most 16 x 2^18 = 2^22. The shift back
+  goes through sat23.
+* The inverse engine carries 21 bits in Fi and Gi, 22 bits in Zi (at most
+  2^19 (1 + sqrt 2), about 1.27M), 25 bits after the first radix-4 stage and
+  27 bits out of the second, which holds y2 for any 19-bit input. The output
+  rounding then gives y, which sat19 (window taps) or sat10 (estimates) limits.
 * Spectra stay far inside 16 bits (at most 32 x 15 = 480 for decisions and
   16 x 128 = 2048 for errors), so sat16 never fires on legal inputs. It is
   part of the rule all the same.
@@ -346,10 +352,10 @@ Number formats
      - 16-bit complex
      - sat16 per component
    * - Forward engine words
-     - 24-bit complex
+     - up to 29-bit complex, outputs 24-bit
      - Exact except rnd14 and rnd1
    * - Inverse engine words
-     - 24-bit, 25-bit from the second radix-4 stage
+     - up to 27-bit complex
      - Exact except rnd14 and the output rounding
    * - Filter sum S
      - 40-bit complex
@@ -435,20 +441,23 @@ Round cadence
 
 From 4 to 7 banks, rounds are formed from even error blocks only. Only even
 spectra enter the history, at slot (n/2) mod 4, and only even error blocks
-enter the error buffer, at half (n/2) mod 2. Each stays there for four blocks,
-which covers its whole lifetime. Frame b of a numbering run is:
+from block 4 on enter the error buffer, at half (n/2) mod 2. Each stays there
+for four blocks, which covers its whole lifetime. Blocks 0 and 2 of a run are
+not written, because no round uses them and a doubled start could otherwise
+begin a new run whose block 0 or 2 overwrites the half that a round frame of
+the old run is still loading. Frame b of a numbering run is:
 
 * a round frame when b is even and b >= 8, landing the round from error block
   n = b - 2 with X(b - 6),
 * a window frame when b is odd, b >= 9, and frame b - 1 of the same run was a
   round frame.
 
-At 8 banks a round is formed from every error block n >= 5. Every frame from
-block 7 on is a round frame, and every frame from block 8 on is also a window
+At 8 banks a round is formed from every error block n >= 6. Every frame from
+block 8 on is a round frame, and every frame from block 9 on is also a window
 frame. These things change:
 
 * Every spectrum enters the history at slot n mod 4 and every error block
-  enters the error buffer at half n mod 2.
+  from block 4 on enters the error buffer at half n mod 2.
 * A round's operands are read in frame n instead of frame n+2. The error
   buffer load and the ERR jobs of block n run in frame n, and X(n-4) is read
   from slot n mod 4 before X(n) overwrites it. Each bank holds E and X for its
@@ -470,9 +479,9 @@ Frame and engine jobs
 The sequencer sees ``frame_start`` in the root domain and starts the frame's
 jobs. Times below are clk_half cycles h, or clk_root cycles, from that point.
 Engines and banks are driven by the tags that travel with the data, so the
-sequencer only starts jobs. Both engines have a latency of 16 clk_half cycles
-(``FWD_LAT``, ``INV_LAT``) from a job's first input cycle to its first output
-cycle, padded to exactly that figure.
+sequencer only starts jobs. The forward engine has a latency of 13 clk_half
+cycles (``FWD_LAT``) and the inverse engine 15 (``INV_LAT``), from a job's
+first input cycle to its first output cycle.
 
 * DEC jobs of pairs 0 to 3 take their inputs in h = 4p to 4p+3, in every
   frame. The engine reads 8 levels per cycle straight from the decision
@@ -480,13 +489,18 @@ cycle, padded to exactly that figure.
 * In round frames the 16 error words of block n are read into the transpose
   in h = 0 to 15, and ERR jobs of victims 0 to 3 follow in h = 16+4i to
   19+4i.
-* A WIN job enters the forward engine straight from the inverse engine's
-  window output, in a slot after the frame's DEC jobs. At 4 banks it falls in
-  the following window frame, which has no ERR jobs.
+* A WIN job takes the 16 taps from the inverse engine's window output. The
+  forward engine holds the taps and starts the WIN job only when no command
+  job runs, and it queues one command that arrives while a WIN job runs and
+  starts it when the WIN job's four input cycles end. Command jobs therefore
+  keep priority, and a window never collides with DEC or ERR jobs whatever
+  the frame spacing. A queued command starts at most 3 half cycles late. At
+  4 banks the WIN job normally falls in the window frame after its DEC jobs,
+  and a window frame has no ERR jobs.
 
 The banks run in lockstep. F0 is the cycle in which a bank's 16th X word
-arrives, about 34 half cycles (68 root cycles) after the frame start. Cycles
-below are root cycles from F0.
+arrives, 31 half cycles (62 root cycles) after the frame start. Cycles below
+are root cycles from F0.
 
 * Filter pass, 48 products in order victim i, local bin q, aggressor j:
   ``u_coef_a`` is read in F0 to F0+23 (victims 0 and 1) and ``u_coef_b`` in
@@ -495,25 +509,32 @@ below are root cycles from F0.
   engine as one EST job of 4 clk_half cycles.
 * In round frames the bank loads X(n-4) for its local bins of all four pairs
   from the history (16 words) and takes E(n) from the ERR jobs. It then does
-  24 read-modify-writes per memory, ``u_coef_a`` from F0+24 and ``u_coef_b``
-  from F0+48. Reads are on even offsets and writes on odd offsets from the
-  memory's start, and a write lands three cycles after its read (read
-  register, two update stages, write register). The last write is at F0+73
-  for ``u_coef_a`` and F0+97 for ``u_coef_b``. The windowed term goes first
-  in its memory.
+  24 read-modify-writes per memory, reading ``u_coef_a`` from F0+24 and
+  ``u_coef_b`` from F0+48. Reads are on even offsets and writes on odd
+  offsets from the memory's start. A write lands 5 cycles after its read: the
+  memory's own read cycle, the read register at its pins, two update stages
+  and the register at its data pins. The last write is at F0+75 for
+  ``u_coef_a`` and F0+99 for ``u_coef_b``. The last writes of ``u_coef_b``
+  therefore land in the next frame (F0 at F0+88 at the earliest), before that
+  frame's ``u_coef_b`` filter reads from its F0+24. The windowed term goes
+  first in its memory.
 * After the read-modify-write of the windowed term and after the frame's last
   EST job, the bank sends sat19(rs(W', 4)) of its words as a WIN job.
-* The window return (4 words of 46 bits per bank) is held in the bank and
-  written in the window frame from F0+50 on, after that frame's filter reads.
-  It is dropped if the sequencer does not flag the frame as this round's
-  window frame.
+* The window return (4 words of 46 bits per bank) is held in the bank. It is
+  written from F0+50 of the next processing frame, after that frame's filter
+  reads, or on arrival if that is later, provided the sequencer flags that
+  frame as this round's window frame. Otherwise it is dropped. A term frozen
+  in the round is neither sent nor written.
 * After ``rst_root`` the bank clears all 32 words of both memories (32 cycles)
   and raises ``clear_done``.
 
-Each bank has two complex multipliers, one for the words of each memory. The
-filter products of ``u_coef_b`` (F0+24 to F0+47) meet the gradient products
-of ``u_coef_a`` in the same cycles, and a single multiplier would need 96
-products in an 88-cycle frame.
+Each bank has two complex multipliers, shared by the two memories. The filter
+multiplier (23 x 16 bits) forms the 48 filter products in F0 to F0+47, from
+``u_coef_a`` and then ``u_coef_b``. The gradient multiplier (16 x 16 bits)
+forms the 48 gradient products of a round, those for ``u_coef_a`` on odd
+cycles and those for ``u_coef_b`` on even cycles, so the two memories'
+updates overlap from F0+48 on without meeting. A single multiplier would
+need 96 products in an 88-cycle frame.
 
 Slot table
 ----------
@@ -537,24 +558,29 @@ more idle root cycles (2 half cycles, 1 qtr cycle) and nothing else changes.
      - 44
      - 46
    * - Inverse engine (half)
-     - EST 16, WIN 4 in round frames
+     - EST 16, WIN 4 per round
      - 20
      - 44
      - 46
-   * - Each bank multiplier (root)
-     - 24 filter, 24 gradient products in round frames
+   * - Bank filter multiplier (root)
+     - 48 filter products
+     - 48
+     - 88
+     - 92
+   * - Bank gradient multiplier (root)
+     - 48 gradient products in round frames
      - 48
      - 88
      - 92
    * - ``u_coef_a`` (root)
-     - filter reads F0 to F0+23, read-modify-writes F0+24 to F0+73 (48
+     - filter reads F0 to F0+23, read-modify-writes F0+24 to F0+75 (48
        accesses), window writes from F0+50 in window frames
      - 72
      - 88
      - 92
    * - ``u_coef_b`` (root)
-     - filter reads F0+24 to F0+47, read-modify-writes F0+48 to F0+97,
-       window writes from F0+50 in window frames
+     - filter reads F0+24 to F0+47, read-modify-writes F0+48 to F0+99
+       (48 accesses), window writes from F0+50 in window frames
      - 72
      - 88
      - 92
@@ -564,12 +590,13 @@ more idle root cycles (2 half cycles, 1 qtr cycle) and nothing else changes.
      - 44
      - 46
    * - History read, each memory (root)
-     - 16 reads of X(n-4) in round frames, done before F0+24
+     - 16 reads of X(n-4) in round frames, from 32 root cycles after the
+       frame start, done before F0+24
      - 16
      - 88
      - 92
    * - Error buffer write (qtr)
-     - one word per valid symbol of an even block
+     - one word per valid symbol of an even block from block 4 on
      - 16
      - 22
      - 23
@@ -591,43 +618,51 @@ more idle root cycles (2 half cycles, 1 qtr cycle) and nothing else changes.
 
 Register reads use whatever cycles the addressed memory has free. A window
 frame at 4 banks has no read-modify-writes, so the window writes never meet
-them. The longest busy run of either memory is 25 cycles (``u_coef_a`` from F0
-to F0+24, ``u_coef_b`` from F0+24 to F0+48), and each memory has at least 16
-free cycles in every frame of 88 cycles and is free in every cycle while the
-line is idle. The estimate timing therefore never depends on updates or
-register traffic.
+them. Because a round's reads and writes interleave, a memory is busy in
+every cycle from F0+28 to F0+71 (``u_coef_a``) or from F0+52 to F0+95
+(``u_coef_b``) of a round frame. This 44-cycle run is the longest wait of a
+register read. Each memory has at least 16 free cycles in every frame of 88
+cycles and is free in every cycle while the line is idle. The estimate timing
+therefore never depends on updates or register traffic.
 
 The operand lifetimes follow from the frame numbers. X(b-6) is written in
 frame b-6, read in frame b and overwritten in frame b+2. The errors of block
 b-2 are written while block b-2 arrives and read in h = 0 to 15 of frame b.
 Block b+2 writes the same half, and its first symbol comes at least 21 clk_qtr
-cycles after frame b starts. The decision window holds blocks n-1, n and n+1.
-Block n+2 overwrites block n-1 at least 21 cycles after frame n starts, while
-the DEC jobs finish reading within 9. The estimate buffer half of block n is
-overwritten by block n+2 about 20 clk_qtr cycles after its last read.
+cycles after frame b starts. A new run after a framing error writes nothing
+into the error buffer before its block 4. The decision window holds blocks
+n-1, n and n+1. Block n+2 overwrites block n-1 at least 21 cycles after frame
+n starts, while the DEC jobs finish reading within 10, a command delayed by a
+WIN job included. The estimate buffer half of block n is overwritten by block
+n+2 at least 26 clk_qtr cycles after its last read.
 
 Window path
 -----------
 
 The window of a round crosses both engines once. The WIN job leaves the bank
-about 30 half cycles after F0, the taps leave the inverse engine 16 half
-cycles later and enter the forward engine at once, and its output reaches the
-bank about F0+135 root cycles. The next frame's F0 comes at F0+88 at the
-earliest, so the return is written from that frame's F0+50 on. This is why
-the window lands one filter pass after its round. The memory has no other
-writes in the window frame, so the held words can wait for any later cycle
-before the next filter pass.
+about 65 root cycles after the round frame's F0, and the taps leave the
+inverse engine 15 half cycles later. The forward engine starts the WIN job as
+soon as no command job runs, and its output reaches the bank about F0+130.
+The next frame's F0 comes at F0+88 at the earliest, so the return is written
+from that frame's F0+50 on (F0+138 or later), or on arrival if the WIN job
+had to wait behind commands. This is why the window lands one filter pass
+after its round. The window frame has no read-modify-writes, so the held
+words can wait for any later cycle before the next filter pass.
 
 Output delay, latency and turnaround
 ------------------------------------
 
 The estimate of every symbol leaves the block exactly D clk_qtr cycles after
-the symbol's decision entered it. D is ``EST_DELAY_QTR`` in ``fext_pkg``. The
-line output replays the input valid pattern D cycles later, valid only for
-symbols of accepted blocks.
+the symbol's decision entered it. D counts clk_qtr edges from the edge at
+which the input registers capture a decision to the edge at which the output
+flops launch its estimate, and D = ``EST_DELAY_QTR`` = 66 in ``fext_pkg``. The
+DSP drives a decision after one edge and samples an estimate before the next,
+so it samples the estimate of a decision driven in its cycle c in cycle
+c + D + 1 = c + 67. The line output replays the input valid pattern D cycles
+later, valid only for symbols of accepted blocks.
 
-D is the smallest delay that the first symbol of a block always meets. From
-the frame start (block start + 23) the path to symbol 0 is about:
+D must cover the path to the first symbol of a block. From the frame start
+(block start + 23) the path to symbol 0 is:
 
 .. list-table::
    :header-rows: 1
@@ -639,36 +674,43 @@ the frame start (block start + 23) the path to symbol 0 is about:
    * - Three more DEC jobs, to the last job's first input
      - 12
    * - Forward latency
-     - 16
+     - 13
    * - Last job's four output words and the crossbar, to F0
      - 4
-   * - Filter pass to the last victim's sums
-     - 26
-   * - EST job of victim 3, inverse latency and its four output cycles
-     - 20
-   * - Gather and first estimate-buffer write
-     - 2
+   * - Filter pass, to the first input of victim 3's EST job
+     - 29
+   * - Inverse latency, to the first estimate-buffer write
+     - 15
+   * - Write of symbol 0
+     - 1
    * - Total, symbol 0 written
-     - 82, about 41 clk_qtr cycles
+     - 76, 38 clk_qtr cycles
 
-With the frame start at block start + 23 and one cycle each for the buffer
-read and the output flop, D = 23 + 41 + 2 = 66, which is the value in
-``fext_pkg``. Later symbols are written one half cycle apart and are due at
-least one qtr cycle apart, so symbol 0 is the binding one. The testbench
-asserts that every estimate word is written before ``fext_line_tx`` reads it.
+``fext_line_tx`` reads symbol 0 in cycle D - 2 after its capture, 41 cycles
+after the frame start, so the buffer's read edge comes 84 half cycles after
+the frame start and 8 half cycles after the write. A command held behind a
+WIN job takes at most 3 of them, and the rest is margin. Later symbols are
+written one half cycle apart and are due at least one qtr cycle apart, so
+symbol 0 is the binding one. A late write would show as a wrong estimate at
+the pins, where the testbench compares every symbol with the model.
 
-A block's 16 valid symbols span 15 to 22 cycles. The latency from a block's
-last decision in to its first estimate out is D minus that span, 44 to 51
-cycles. The largest is D - 15 = 51, inside the limit of 56.
+A block's 16 valid symbols span 15 to 22 cycles. The latency from the cycle
+in which the DSP drives a block's last decision to the cycle in which it
+samples the block's first estimate is D + 1 minus that span, 45 to 52 cycles.
+The largest, 52, is inside the limit of 56 and is the figure that the
+workload run reports.
 
 The error of symbol m of block n-4 arrives with symbol m of block n. Symbol m
 (m >= 1) of a block can arrive as late as 7 cycles after its place in a
 gap-free block, but only if the block's last symbol is in s+22, which pushes
-the next block start to s+23 at the earliest. The shortest time from a
-decision to its error is therefore 89 - 7 = 82 cycles (with the next start at
-s+22 the symbol is at most 6 late, 88 - 6 = 82). The DSP's turnaround, from
-the cycle the estimate is at the output pins to the cycle the error must be at
-the input pins, is at least 82 - D = 16 clk_qtr cycles.
+the next block start to s+23 at the earliest. The four blocks between the
+two symbols then take at least 23 + 3 x 22 = 89 cycles, and the shortest time
+from a decision's capture to its error's capture is 89 - 7 = 82 cycles (with
+the next start at s+22 the symbol is at most 6 late, 88 - 6 = 82). The
+estimate is launched D cycles after the decision's capture, so the error is
+captured at least 82 - D = 16 clk_qtr cycles after its estimate is launched.
+For the DSP this means that the error of a symbol is due in the 15th cycle
+after the one in which it samples the symbol's estimate.
 
 Clocks, modes and resets
 ========================
@@ -719,9 +761,12 @@ its own mux to scan_clk. The generated clocks are defined on the mux outputs,
 never on a divider flop, and every divided rising edge coincides with a root
 rising edge.
 
-The counter is reset synchronously by ``rst_root``, so the divided clocks stop
-during ``rst_n`` and start from a known state after it. A four-state
-simulation therefore starts clean.
+The counter keeps running for the first 8 root edges of ``rst_root``, so the
+half and qtr domains see their resets asserted at two or more of their own
+edges. It then stops in state 0, with clk_half and clk_qtr low, until
+``rst_root`` is released, and starts from that known state. The 8 edges are
+counted in a shift register, because a shift register also settles from an
+unknown power-up state. A four-state simulation therefore starts clean.
 
 ``clk_sync`` is registered on ``root_clk``. When it is sampled high at root edge
 k, clk_qtr rises at edges k+8, k+12, k+16 and so on, and clk_half at k+8,
@@ -729,7 +774,10 @@ k+10 and so on, until the next pulse. The counter is held only in the state
 after a clk_half rising edge, so a realignment stretches phases by at most 3
 root cycles in all and never shortens one. A pulse that agrees with the
 current phase changes nothing. A pulse while ``rst_root`` is asserted is
-ignored.
+ignored, and so a pulse sampled within 3 root edges after ``rst_n`` rises may
+be ignored, because the root reset synchronizer may still hold the
+``clk_sync`` register. The testbench pulses 4 or more root edges after the
+release.
 
 Phase enables
 -------------
@@ -743,11 +791,12 @@ the root cycle followed by a clk_half rising edge, and ``ph_qtr`` likewise.
 
 A root signal read by a slower domain is held for a whole slow cycle and
 changes only in a cycle with ``ph_half`` (or ``ph_qtr``) equal to 1. A
-slow-domain signal is sampled by root flops in every root cycle. A
-realignment that moves the phase makes the prediction wrong once, and a root
-value can then be captured on two slow edges. A phase-moving ``clk_sync`` is
-therefore allowed only while the line is idle, as the interface specification
-states.
+slow-domain signal is sampled by root flops in every root cycle. Because the
+root domain learns the phase only from the toggle flops, it sees a stretched
+phase one slow cycle late. A ``clk_sync`` that moves the phase can therefore
+disturb a transfer between the clocks that is in flight, and the DSP must
+pulse ``clk_sync`` only while the line is idle, as the interface
+specification states.
 
 Modes
 -----
@@ -766,7 +815,8 @@ Modes
    * - shift
      - 1
      - 1
-     - scan_clk on every tree, dividers bypassed
+     - scan_clk on every tree, dividers bypassed, ``rst_n`` and
+       ``rst_reg_n`` held high
 
 Resets
 ------
@@ -775,12 +825,19 @@ Resets
 domain has a 2-stage synchronizer that asserts asynchronously and releases on
 its own clock, giving the active-high synchronous resets ``rst_root``,
 ``rst_half`` and ``rst_qtr``. Every functional flop is reset synchronously,
-because the kit's scan flops have no reset pin. The half and qtr domains
-receive their reset edges after ``rst_root`` releases the divider, within two
-of their own cycles. ``rst_reg_n`` resets the clk_reg domain alone through its
-own synchronizer (``rst_reg``). ``fext_rstgen`` also gives ``root_in_reset`` to
-the clk_reg domain. It is set asynchronously when ``rst_n`` falls and released
-2 clk_reg edges after ``rst_n`` rises.
+because the kit's scan flops have no reset pin. The half and qtr domains see
+their resets at two or more of their own edges while the divider runs on at
+the start of the reset, and again at the first edge after the divider
+restarts, since their synchronizers release on their second edge.
+``rst_reg_n`` resets the clk_reg domain alone through its own synchronizer
+(``rst_reg``). ``fext_rstgen`` also gives ``root_in_reset`` to the clk_reg
+domain. It is set asynchronously when ``rst_n`` falls and released 2 clk_reg
+edges after ``rst_n`` rises.
+
+In shift mode the resets still come from the synchronizers, which then run
+on scan_clk, and there is no scan bypass of the resets. A bypass mux would be
+merged by synthesis into the reset logic of the flops it drives. The tester
+holds ``rst_n`` and ``rst_reg_n`` high while it shifts.
 
 .. list-table::
    :header-rows: 1
@@ -791,9 +848,10 @@ the clk_reg domain. It is set asynchronously when ``rst_n`` falls and released
      - Reason
    * - ``rst_n``
      - 8 clk_qtr periods (32 clk_root cycles) and 3 clk_reg cycles
-     - Covers the root synchronizer and the stop of the divider, and keeps
-       ``root_in_reset`` high across a whole capture and wait of the register
-       side. At the nominal clocks the clk_reg term, 60 ns, is the longer.
+     - Covers the root synchronizer, the 8 root edges before the divider
+       stops and the stop itself, and keeps ``root_in_reset`` high across a
+       whole capture and check of the register side. At the nominal clocks
+       the clk_reg term, 60 ns, is the longer.
    * - ``rst_reg_n``
      - 4 clk_reg cycles
      - Covers the 2-stage synchronizer and the handshake's request and
@@ -814,15 +872,15 @@ Clock gates
    * - one per bank
      - clk_root
      - ``bank_clk_en``: from the frame start for 280 root cycles, while any
-       bank is busy, and while ``rst_root``
+       bank is busy or a register read is pending, and while ``rst_root``
    * - forward engine
      - clk_half
-     - ``fwd_clk_en``: from the frame start for 200 root cycles, and while
-       reset
+     - ``fwd_clk_en``: from the frame start for 256 root cycles, and while
+       ``rst_half``
    * - inverse engine
      - clk_half
-     - ``inv_clk_en``: from the frame start for 200 root cycles, and while
-       reset
+     - ``inv_clk_en``: from the frame start for 256 root cycles, and while
+       ``rst_half``
 
 Each gate is the kit's ICG behind ``fext_clock_gate``, with ``scan_en`` on its
 test enable. The enable is forced on while its domain is in reset, so the
@@ -836,26 +894,70 @@ Unscanned flops
 
    * - Flops
      - Reason
-   * - Divider counter and the ``clk_sync`` register in ``fext_clkgen``
+   * - Every flop in ``fext_clkgen``: the divider counter, its realignment
+       target, the reset edge counter and the ``clk_sync`` register
      - They make the clocks. In shift the divided clocks are bypassed, and
        scanning them would put clock generation on the chains.
-   * - Reset synchronizers in ``fext_rstgen``, including ``root_in_reset``,
-       and any ``fext_sync`` with an asynchronous reset
+   * - Reset synchronizers in ``fext_rstgen``, including ``root_in_reset``
      - They assert asynchronously, and the kit's scan flop has no set or reset
-       pin.
+       pin. They are the only flops with an asynchronous reset.
 
 The clock muxes and clock gates hold no flops. Every other flop, including the
 data synchronizers and the phase toggle flops, is a scan flop.
 
+Size
+====
+
+The requirement asks for about 50,000 cells. The first synthesis of the full
+RTL at 4 banks gives 158,968 cells, 26,817 of them registers, and a cell area
+of 23,162.8 um2 in RVT and LVT cells with scan-ready flops. The planned size
+of the block is therefore about 159,000 cells, over three times the
+requirement. ``NUM_BANKS`` stays at 4, the smallest setting and so the
+nearest to 50,000.
+
+.. list-table:: Where the cells go
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Unit
+     - Cells
+     - Main contents
+   * - ``fext_bank``, each of 4
+     - about 21,600
+     - X, E and history buffers of its bins (48 words of 32 bits, 1,536
+       flops), filter and gradient multipliers, two update pipelines,
+       estimate, window and return words
+   * - ``fext_fwd_xform``
+     - about 26,500
+     - Reorder buffers of the 16-point core and the real split, exact
+       twiddle products at full width, the 16 x 32-bit error transpose and
+       the held window taps
+   * - ``fext_inv_xform``
+     - about 25,000
+     - The same core and split, the estimate gather (640 bits) and the
+       window taps
+   * - Everything else
+     - about 21,000
+     - Decision window (768 flops), output delay line, register port,
+       sequencer, crossbar, history addressing
+
+The unit figures come from trial synthesis of each unit, and the last row is
+the difference. Most of the size is flops and the arithmetic around them.
+Each bank has 3,820 registers, 1,536 of them in its operand buffers, and the
+engines (4,804 and 4,463 registers) keep whole rows of the transform in
+registers to reorder them between stages.
+
 Floorplan
 =========
 
-The die is a rectangle 1.6 times taller than wide. The core is inset 2 um on
-every side and holds rows of 0.27 um. It is sized for 53% starting
-utilization of the synthesized netlist with scan flops::
+The die is a rectangle 1.6 times taller than wide. The core is inset by at
+least 2 um, rounded up to the site and row grid, which gives 2.052 um (38
+sites) in x and 2.160 um (8 rows) in y. The core holds rows of 0.27 um and is
+sized for 53% starting utilization of the synthesized netlist, with every
+flop that will be scanned counted at its scan flop::
 
    core area  = (standard-cell area + macro area) / 0.53
-   (W - 4)(1.6 W - 4) = core area,   die W x 1.6 W
+   (W - 4.104)(1.6 W - 4.320) = core area,   die W x 1.6 W
 
 The twelve macros take 1,217.2 um2:
 
@@ -879,10 +981,10 @@ The twelve macros take 1,217.2 um2:
      - 2
      - 468.2
 
-The first synthesis sets the final outline. The planning estimate of about
-10,600 um2 of standard cells gives the first column below.
+The first synthesis sets the outline. The planning estimate of about
+10,600 um2 of standard cells was less than half the synthesized area.
 
-.. list-table:: Outline, from the first synthesis
+.. list-table:: Outline
    :header-rows: 1
 
    * - Figure
@@ -890,19 +992,19 @@ The first synthesis sets the final outline. The planning estimate of about
      - First synthesis
    * - Standard-cell area
      - 10,600 um2
-     - to be measured
+     - 23,162.8 um2, about 24,000 um2 with scan flops
    * - Core area
      - 22,300 um2
-     - to be measured
+     - 47,570 um2
    * - Die (W x H)
      - 121.3 x 194.1 um
-     - to be measured
+     - 175.824 x 281.340 um
    * - Core (W x H)
      - 117.3 x 190.1 um
-     - to be measured
+     - 171.720 x 277.020 um
    * - Rows
      - 704
-     - to be measured
+     - 1,026
 
 The floorplan follows the data flow from the west edge to the banks in the
 east and back.
@@ -978,8 +1080,8 @@ Signals use M1 to M7. M8 and M9 are left to the chip grid.
      - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 35
 
-At the planning outline the west edge gives about 2 um per pin and the north
-edge about 2.6 um.
+At the first-synthesis outline the west edge gives about 3.0 um per pin and
+the north edge about 3.9 um.
 
 Power grid
 ==========
