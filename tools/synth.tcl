@@ -40,7 +40,7 @@ if {[llength $kept] > 0} {
   set_dont_touch $kept
 }
 
-synthesize
+synthesize -stages $out_dir/stages
 report_results > $out_dir/synth_results.rpt
 report_cell_usage > $out_dir/synth_cells.rpt
 report_design_area > $out_dir/synth_area.rpt
