@@ -98,4 +98,7 @@ set_false_path -hold -from [get_clocks clk_root] -to [get_clocks clk_reg]
 # data only in shift, and a chain can start or end on any clock tree, clk_reg
 # included, so a functional clock on them would make a false crossing.
 set_max_delay -ignore_clock_latency 5000 -from [get_ports {scan_in[*]}]
+# Start the scan inputs on clk_root as well, so that the SI pin of each chain's
+# first flop has a timed path in this mode; the bound above still governs.
+set_input_delay -clock clk_root 0 [get_ports {scan_in[*]}]
 set_max_delay -ignore_clock_latency 5000 -to [get_ports {scan_out[*]}]
