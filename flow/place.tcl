@@ -7,6 +7,9 @@ source [file dirname [file normalize [info script]]]/setup.tcl
 estimate_parasitics -placement
 repair_design
 
+# Repair setup at the placement estimate, so that the tree starts from met paths
+repair_timing -setup
+
 # Legalize
 detailed_placement
 optimize_mirroring
