@@ -1,0 +1,68 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. A run is named by the
+commit it was made from; rows marked "working tree" ran on uncommitted RTL
+between the commits named. Timing is at the slow corner (SS, 0.63 V, 100 C)
+with ideal clocks and placement parasitics, in ps. Area is the standard-cell
+area reported by the stage, in um2. The records below the table cover the runs
+that decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 14 8 9 7 8 6 10 14
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Cells
+   * - R1
+     - working tree after ``1651d81``
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24,676
+     - 170,943 (units incomplete)
+   * - R2
+     - working tree after ``6c25371``
+     - detailed placement
+     - -157.0
+     - -12,526
+     - not run
+     - not run
+     - not run
+     - 26,078
+     - 158,968 synthesized
+   * - R3
+     - ``3acf553``
+     - detailed placement
+     - -60.3
+     - -7,638
+     - not run
+     - not run
+     - not run
+     - 26,046
+     - 158,710 synthesized
+   * - R4
+     - ``46fc9f2``
+     - detailed placement
+     - +29.7
+     - 0
+     - 7 endpoints repaired
+     - not run
+     - not run
+     - 26,035
+     - 171,431 placed
+
+A record in this folder accompanies each run, under the run's name and
+title: R1, flow bring-up; R2, first synthesis of the full design; R3,
+placement without setup repair; R4, placement with setup repair.

@@ -1,0 +1,11 @@
+#!/usr/bin/env bash
+# Small layout picture for the README
+# Usage: scripts/readme_picture.sh [PICTURE]   (default: the placed design's picture)
+set -euo pipefail
+source_picture="${1:-build/fext/4_place.png}"
+target=doc/images/fext_placed.png
+mkdir -p "$(dirname "$target")"
+
+# shrink the flow's picture and cut its colours to keep the file small
+convert "$source_picture" -resize 300x -colors 16 +dither "$target"
+echo "wrote $target from $source_picture"
