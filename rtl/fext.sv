@@ -536,4 +536,31 @@ module fext
   // scan chains are stitched in layout
   assign scan_out = '0;
 
+  // check the error buffer lifetime
+  // A round frame never reads a half that a newer block wrote. The newest
+  // even block arrives in the 26 clk_qtr cycles before the frame's reads and
+  // the block whose errors are read arrived earlier, so no write to the half
+  // being read may fall in that span. Scan mode runs every domain on one
+  // clock and is left out.
+  err_read_lifetime : assert property (@(posedge qtr_clk) disable iff (rst_qtr || scan_mode)
+    err_ren |-> !(err_wen && err_waddr[4] == err_raddr[4]));
+
+  /* verilator lint_off TICKCOUNT */
+  for (genvar k = 1; k <= 26; k++) begin : g_err_history
+    err_read_history : assert property (@(posedge qtr_clk) disable iff (rst_qtr || scan_mode)
+      err_ren |-> !($past(err_wen, k) && $past(err_waddr[4], k) == err_raddr[4]));
+  end
+  /* verilator lint_on TICKCOUNT */
+
+  // check the phase enables
+  // In func mode ph_half comes once per clk_half period, which a realignment
+  // stretches to at most 5 root cycles, and ph_qtr at most once per clk_qtr
+  // period. Scan mode runs every domain on one clock and is left out.
+  phase_half_single : assert property (@(posedge root_clk) disable iff (rst_root || scan_mode)
+    ph_half |=> !ph_half);
+  phase_half_steady : assert property (@(posedge root_clk) disable iff (rst_root || scan_mode)
+    !(ph_half || $past(ph_half, 1) || $past(ph_half, 2) || $past(ph_half, 3) || $past(ph_half, 4)) |-> ($past(rst_half, 8) || $past(scan_mode, 8)));
+  phase_qtr_single  : assert property (@(posedge root_clk) disable iff (rst_root || scan_mode)
+    ph_qtr |-> !($past(ph_qtr, 1) || $past(ph_qtr, 2) || $past(ph_qtr, 3)));
+
 endmodule

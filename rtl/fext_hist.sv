@@ -98,4 +98,19 @@ module fext_hist
     end
   end
 
+  // check the history write port
+  // Each DEC word set is written in the clk_half cycle after it leaves the
+  // forward engine, one set per cycle, in address order.
+  hist_write_in_turn : assert property (@(posedge wclk) disable iff (wrst)
+    write_now |=> (lo_wen && hi_wen && waddr == {$past(store_slot), $past(fwd_index), $past(fwd_bin)}));
+  hist_write_single  : assert property (@(posedge wclk) disable iff (wrst)
+    (lo_wen || hi_wen) |-> $past(write_now));
+  hist_write_order   : assert property (@(posedge wclk) disable iff (wrst)
+    (lo_wen && $past(lo_wen)) |-> (waddr == $past(waddr) + 6'd1));
+
+  // check the history lifetime
+  // A round reads its slot while the frame's own DEC words go to another one.
+  hist_read_lifetime : assert property (@(posedge rclk) disable iff (rrst)
+    ren |-> !(store && raddr[5:4] == store_slot));
+
 endmodule

@@ -422,4 +422,12 @@ module fext_inv_xform
     est_wdata <= {6'b0, est[3][symbol], est[2][symbol], est[1][symbol], est[0][symbol]};
   end
 
+  // check the estimate buffer write port
+  // One whole word per clk_half cycle, symbols 0 to 15 of one half in order,
+  // and no write run longer than one block.
+  est_write_start : assert property (@(posedge clk) disable iff (rst)
+    (est_wen && !$past(est_wen)) |-> (est_waddr[3:0] == 4'd0));
+  est_write_order : assert property (@(posedge clk) disable iff (rst)
+    (est_wen && $past(est_wen)) |-> ($past(est_waddr[3:0]) != 4'd15 && est_waddr == $past(est_waddr) + 5'd1));
+
 endmodule

@@ -279,4 +279,12 @@ module fext_line_rx
     end
   end
 
+  // check the error buffer write port
+  // One word per clk_qtr cycle, written in the cycle after its symbol, and
+  // symbols in order within one half with at most 16 per block.
+  err_write_in_turn : assert property (@(posedge clk) disable iff (rst)
+    err_wen |-> ($past(member) && err_waddr == {$past(member_low[1]), $past(member_index)}));
+  err_write_order   : assert property (@(posedge clk) disable iff (rst)
+    (err_wen && $past(err_wen)) |-> ($past(err_waddr[3:0]) != 4'd15 && err_waddr == $past(err_waddr) + 5'd1));
+
 endmodule
