@@ -42,7 +42,7 @@
   },
   {
    "port": "scan_clk",
-   "period_ns": null,
+   "period_ns": 10.0,
    "target_ns": 10.0
   }
  ],
@@ -81,7 +81,8 @@
    "+test=resets +seed=3",
    "+test=regs +seed=4",
    "+test=framing +seed=5",
-   "+test=sync +seed=6"
+   "+test=sync +seed=6",
+   "+test=scan"
   ]
  },
  "spec": "doc/plan.rst",

@@ -232,6 +232,27 @@ package fext_model_pkg;
         w[k] = mk(sat(u[k].re <<< 4, 23), sat(u[k].im <<< 4, 23));
       end
     endfunction
+
+    // Largest tap 16 to 31 of a windowed term, through the same inverse path
+    static function longint window_tail(input cplx_t w[16]);
+      cplx_t scaled[16];
+      longint taps[32];
+      longint worst;
+      for (int k = 0; k < fext_math::span16; k++) begin
+        scaled[k] = mk(sat(rs(w[k].re, 4), 19), sat(rs(w[k].im, 4), 19));
+      end
+      inv(scaled, taps);
+      worst = 0;
+      for (int n = 16; n < 2 * fext_math::span16; n++) begin
+        if (taps[n] > worst) begin
+          worst = taps[n];
+        end
+        if (-taps[n] > worst) begin
+          worst = -taps[n];
+        end
+      end
+      return worst;
+    endfunction
   endclass
 
   // Block framing of the line input
@@ -675,6 +696,7 @@ package fext_model_pkg;
       cplx_t old;
       cplx_t v[16];
       cplx_t windowed[16];
+      longint tail;
       es = (n % 8) * 64;
       xs = ((n - 4) % 8) * 64;
       for (int i = 0; i < fext_math::span4; i++) begin
@@ -708,6 +730,12 @@ package fext_model_pkg;
           v[k] = w[tw * 16 + k];
         end
         fext_math::window_term(v, windowed);
+
+        // check that the window left taps 16 to 31 at zero, within the round trip's 1 LSB
+        tail = fext_math::window_tail(windowed);
+        if (tail > 1) begin
+          $error("window of term %0d in round %0d: a tap from 16 to 31 is %0d, not 0", tw, rounds, tail);
+        end
         for (int k = 0; k < fext_math::span16; k++) begin
           window_value[k] = windowed[k];
         end

@@ -287,6 +287,14 @@ package fext_bench_pkg;
       end
     endfunction
 
+    // Valid symbols with no block start, a few idle cycles apart
+    function void plan_strays(int symbols);
+      for (int i = 0; i < symbols; i++) begin
+        plan_cycle(1, 0, -1, 0);
+        plan_idle(1 + int'($urandom_range(3)));
+      end
+    endfunction
+
     function int plan_length();
       return plan.size();
     endfunction
@@ -909,6 +917,9 @@ module fext_tb;
   int           ack_worst;
   bit           reg_abort;
   bit           in_reset;
+  bit           func_clocks_off = 0;
+  bit           scan_clock_on = 0;
+  real          scan_period_ns = 10.0;
 
   // Clocks
   initial begin
@@ -924,7 +935,7 @@ module fext_tb;
     scan_in = '0;
     forever begin
       #(period_ns / 2.0);
-      clk_root = ~clk_root;
+      clk_root = func_clocks_off ? 1'b0 : ~clk_root;
     end
   end
 
@@ -932,7 +943,15 @@ module fext_tb;
     #3.7;
     forever begin
       #(reg_period_ns / 2.0);
-      clk_reg = ~clk_reg;
+      clk_reg = func_clocks_off ? 1'b0 : ~clk_reg;
+    end
+  end
+
+  // scan_clk runs only in the scan test
+  initial begin
+    forever begin
+      #(scan_period_ns / 2.0);
+      scan_clk = scan_clock_on ? ~scan_clk : 1'b0;
     end
   end
 
@@ -1315,13 +1334,15 @@ module fext_tb;
     int latency;
 
     // rst_n alone in mid-traffic, then an access in the first clk_reg cycle
-    $display("resets: rst_n alone in mid-traffic");
+    $display("resets: rst_n alone in mid-traffic, after a COEF_SEL write");
+    reg_write_checked(8'h02, 16'(8'h5a + $urandom_range(15)));
     run_blocks(20, -1);
     wait_cycles(int'($urandom_range(40)));
     fork
       pulse_rst_n();
       begin
         @(posedge rst_n);
+        reg_read(8'h02, data);
         reg_read(8'h00, data);
         reg_read(8'h06, data);
       end
@@ -1546,26 +1567,56 @@ module fext_tb;
     int oddities[6];
     oddities = '{ODD_START2, ODD_START15, ODD_DOUBLE, ODD_SEVENTEEN, ODD_SHORT, ODD_NONE};
     traffic_on = 1;
-    $display("framing: faults between runs of good blocks");
+    $display("framing: valid symbols with no block start after reset");
+    bench.plan_strays(12);
+    wait_drained();
+    reg_read(8'h06, data);
+    if (data[0]) begin
+      bench.fail("FRAME_ERR set by valid symbols with no block start after reset");
+      reg_write_checked(8'h06, 16'h0001);
+    end
+
+    $display("framing: faults between runs of good blocks, then valid symbols with no block start");
     for (int round = 0; round < 2; round++) begin
       foreach (oddities[i]) begin
         run_blocks(8 + int'($urandom_range(6)), -1);
         bench.plan_block(22, int'($urandom_range(3)), oddities[i]);
-        run_blocks(7, -1);
+        bench.plan_idle(2 + int'($urandom_range(4)));
         wait_drained();
+        wait_cycles(100);
         reg_read(8'h06, data);
         if (oddities[i] != ODD_NONE && !data[0]) begin
           bench.fail($sformatf("FRAME_ERR not set after fault %0d", oddities[i]));
         end
         reg_write_checked(8'h06, 16'h0001);
+
+        // After a dropped block stray symbols are ignored. After an accepted
+        // block (a doubled start ends in one) the first stray is an error.
+        bench.plan_strays(6);
+        wait_drained();
+        wait_cycles(20);
+        reg_read(8'h06, data);
+        if (oddities[i] == ODD_DOUBLE || oddities[i] == ODD_NONE) begin
+          if (!data[0]) begin
+            bench.fail($sformatf("FRAME_ERR not set by a stray symbol after the accepted block of case %0d", oddities[i]));
+          end
+        end else if (data[0]) begin
+          bench.fail($sformatf("FRAME_ERR set by valid symbols with no block start after fault %0d", oddities[i]));
+        end
+        wait_cycles(100);
+        reg_write_checked(8'h06, 16'h0001);
+        run_blocks(7, -1);
+        wait_drained();
         reg_read(8'h06, data);
         read_coef(int'($urandom_range(11)), int'($urandom_range(15)));
       end
     end
 
+    // Each late start comes after frames of both parities in turn, so that
+    // some late blocks follow a round frame and meet its window job.
     $display("framing: late starts by 1 to 30 cycles");
-    for (int late = 1; late <= 30; late += 1 + int'($urandom_range(2))) begin
-      run_blocks(2, -1);
+    for (int late = 1; late <= 30; late++) begin
+      run_blocks(2 + late % 2, -1);
       bench.plan_block(22 + late, int'($urandom_range(3)), ODD_NONE);
       run_blocks(1, -1);
       wait_drained();
@@ -1606,6 +1657,182 @@ module fext_tb;
     run_blocks(12, -1);
     wait_drained();
     reg_read(8'h06, data);
+  endtask
+
+  // Register access on scan_clk, for scan mode
+  task automatic scan_access(input bit write, input logic [7:0] addr, input logic [15:0] wdata, output logic [15:0] rdata);
+    int waited;
+    rdata = '0;
+    @(negedge scan_clk);
+    reg_req = 1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    waited = 0;
+    while (reg_ack !== 1'b1) begin
+      @(negedge scan_clk);
+      waited++;
+      if (waited > 400) begin
+        bench.fail($sformatf("scan mode: no reg_ack for address %h after 400 scan_clk cycles", addr));
+        reg_req = 0;
+        return;
+      end
+    end
+    rdata = reg_rdata;
+    reg_req = 0;
+    while (reg_ack !== 1'b0) begin
+      @(negedge scan_clk);
+      waited++;
+      if (waited > 800) begin
+        bench.fail("scan mode: reg_ack stuck high");
+        return;
+      end
+    end
+    if (write) begin
+      reg_writes++;
+    end else begin
+      reg_reads++;
+    end
+  endtask
+
+  task automatic scan_expect(input logic [7:0] addr, input logic [15:0] want);
+    logic [15:0] data;
+    scan_access(0, addr, 16'h0, data);
+    if (data !== want) begin
+      bench.fail($sformatf("scan mode: register %h read %h, expected %h", addr, data, want));
+    end
+  endtask
+
+  // Register accesses with every domain on scan_clk, after a reset
+  task automatic scan_registers(input logic [7:0] ctrl_value, input logic [7:0] select);
+    logic [15:0] data;
+    scan_expect(8'h07, 16'hfe01);
+    scan_expect(8'h06, 16'h0004);
+    scan_expect(8'h00, 16'h0043);
+    scan_access(1, 8'h00, 16'(ctrl_value), data);
+    scan_expect(8'h00, 16'(ctrl_value));
+    scan_access(1, 8'h02, 16'(select), data);
+    scan_expect(8'h02, 16'(select));
+    scan_expect(8'h03, 16'h0000);
+    scan_expect(8'h04, 16'h0000);
+    scan_expect(8'h05, 16'h0000);
+  endtask
+
+  // Run the block from scan_clk with the dividers bypassed (scan_mode 1, scan_en 0)
+  task automatic test_scan();
+    logic [15:0] data;
+    int cycle;
+    int blocks;
+    int spacing;
+    int delay;
+    int captured[$];
+    int block_of[$];
+    int valid_out;
+    int nonzero_coef;
+    int moved;
+    int due;
+    int block;
+
+    // functional traffic first
+    $display("scan: %0d blocks in func mode", 12);
+    run_blocks(12, -1);
+    wait_drained();
+    read_coef(int'($urandom_range(11)), int'($urandom_range(15)));
+
+    // stop the functional clocks low and switch every tree to scan_clk
+    $display("scan: clk_root and clk_reg stopped, scan_mode 1, scan_en 0, scan_clk %0.1f ns", scan_period_ns);
+    traffic_on = 0;
+    func_clocks_off = 1;
+    #(2.0 * reg_period_ns);
+    scan_mode = 1;
+    scan_en = 0;
+    #(scan_period_ns);
+    scan_clock_on = 1;
+
+    // reset both sides on scan_clk
+    repeat (4) @(negedge scan_clk);
+    rst_n = 0;
+    rst_reg_n = 0;
+    repeat (40) @(negedge scan_clk);
+    rst_n = 1;
+    rst_reg_n = 1;
+    repeat (2) @(negedge scan_clk);
+    bench.root_reset(now_ps());
+    $display("scan: register accesses after reset");
+    scan_registers(8'h25, 8'h37);
+
+    // Blocks in scan mode. The frame schedule is set for divided clocks, so
+    // the estimates are not defined and only their valid pattern is checked.
+    blocks = 12;
+    spacing = 120;
+    $display("scan: %0d blocks, %0d scan_clk cycles apart", blocks, spacing);
+    cycle = 0;
+    delay = fext_pkg::EST_DELAY_QTR;
+    valid_out = 0;
+    nonzero_coef = 0;
+    while (cycle < blocks * spacing + delay + 40) begin
+      @(negedge scan_clk);
+      cycle++;
+
+      // outputs launched at the edge of this cycle
+      due = -1;
+      block = -1;
+      foreach (captured[i]) begin
+        if (captured[i] + delay == cycle) begin
+          due = i;
+          block = block_of[i];
+        end
+      end
+      if ($isunknown({line_est_valid, line_est})) begin
+        bench.fail($sformatf("scan mode: line outputs unknown in cycle %0d", cycle));
+      end else if (due < 0) begin
+        if (line_est_valid || line_est != '0) begin
+          bench.fail($sformatf("scan mode: line_est_valid %0d, line_est %h in cycle %0d with no symbol due", line_est_valid, line_est, cycle));
+        end
+      end else begin
+        if (!line_est_valid) begin
+          bench.fail($sformatf("scan mode: line_est_valid low in cycle %0d for block %0d", cycle, block));
+        end
+        valid_out++;
+      end
+
+      // drive the next symbol, captured at the next edge
+      block = (cycle - 1) / spacing;
+      if (block < blocks && (cycle - 1) % spacing < 16) begin
+        line_in_valid = 1;
+        line_block_start = ((cycle - 1) % spacing == 0);
+        line_dec = 16'($urandom);
+        line_err = 32'($urandom);
+        captured.push_back(cycle + 1);
+        block_of.push_back(block);
+      end else begin
+        line_in_valid = 0;
+        line_block_start = 0;
+        line_dec = 16'($urandom);
+        line_err = 32'($urandom);
+      end
+    end
+    $display("scan: %0d valid estimates", valid_out);
+    if (valid_out != 16 * blocks) begin
+      bench.fail($sformatf("scan mode: %0d valid estimates, expected %0d", valid_out, 16 * blocks));
+    end
+
+    // Two rounds land (frames 8 and 10). Their operands come through the
+    // engines, so a term that stays 0 shows a domain that did not run.
+    scan_expect(8'h06, 16'h0204);
+    for (int t = 0; t < 12; t++) begin
+      moved = 0;
+      for (int k = 0; k < 16; k++) begin
+        scan_access(1, 8'h02, 16'((t << 4) | k), data);
+        scan_access(0, 8'h03, 16'h0, data);
+        moved += (data != 16'h0) ? 1 : 0;
+      end
+      if (moved == 0) begin
+        bench.fail($sformatf("scan mode: every word of term %0d still 0 after two rounds", t));
+      end
+      nonzero_coef += moved;
+    end
+    $display("scan: %0d of 192 coefficient words nonzero after the rounds", nonzero_coef);
   endtask
 
   // Watchdog
@@ -1673,6 +1900,7 @@ module fext_tb;
       end
       "framing": test_framing();
       "sync": test_sync();
+      "scan": test_scan();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
