@@ -21,8 +21,15 @@ FLOORPLAN_DB := $(BUILD)/2_floorplan.odb
 GPLACE_DB := $(BUILD)/3_gplace.odb
 PLACE_DB := $(BUILD)/4_place.odb
 PICTURE := $(BUILD)/4_place.png
+CTS_DB := $(BUILD)/5_cts.odb
+ROUTE_DB := $(BUILD)/6_route.odb
+FINAL_DB := $(BUILD)/final.odb
+FINAL_GDS := $(BUILD)/final.gds
+ECO_DB := $(BUILD)/eco.odb
+GDS_MERGE = klayout -zz -r flow/gds.py
+GDS_VERSION := $(shell klayout -v 2>/dev/null)
 
-.PHONY: all synth floorplan gplace place picture ci-flow check-floorplan check-floorplan-cases cts route gds signoff clean FORCE
+.PHONY: all synth floorplan gplace place picture ci-flow check-floorplan check-floorplan-cases cts route final gds eco signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -32,6 +39,11 @@ floorplan: $(FLOORPLAN_DB)
 gplace: $(GPLACE_DB)
 place: $(PLACE_DB)
 picture: $(PICTURE)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)
+eco: $(ECO_DB)
 
 $(BUILD):
 	mkdir -p $@
@@ -58,6 +70,21 @@ $(BUILD)/place.key: $(GPLACE_DB) $(FUNC_SDC) $(CFG) flow/setup.tcl flow/place.tc
 $(BUILD)/picture.key: $(PLACE_DB) flow/picture.tcl FORCE
 	$(call content_key,$(filter-out FORCE,$^),openroad)
 
+$(BUILD)/cts.key: $(PLACE_DB) $(FUNC_SDC) $(SHIFT_SDC) $(CFG) flow/setup.tcl flow/cts.tcl FORCE
+	$(call content_key,$(filter-out FORCE,$^),$(PNR_VERSION))
+
+$(BUILD)/route.key: $(CTS_DB) $(FUNC_SDC) $(CFG) flow/setup.tcl flow/route.tcl FORCE
+	$(call content_key,$(filter-out FORCE,$^),$(PNR_VERSION))
+
+$(BUILD)/final.key: $(ECO_DB) $(FUNC_SDC) $(SHIFT_SDC) $(CFG) flow/setup.tcl flow/final.tcl FORCE
+	$(call content_key,$(filter-out FORCE,$^),$(PNR_VERSION))
+
+$(BUILD)/gds.key: $(FINAL_DB) $(CFG) flow/gds.py FORCE
+	$(call content_key,$(filter-out FORCE,$^),$(GDS_VERSION))
+
+$(BUILD)/eco.key: $(ROUTE_DB) $(FUNC_SDC) $(SHIFT_SDC) $(CFG) flow/setup.tcl flow/eco.tcl FORCE
+	$(call content_key,$(filter-out FORCE,$^),$(PNR_VERSION))
+
 # Synthesis
 $(SYNTH_NETLIST): $(BUILD)/synth.key
 	@echo "Synthesizing $(DESIGN)"
@@ -82,6 +109,37 @@ $(PLACE_DB): $(BUILD)/place.key
 $(PICTURE): $(BUILD)/picture.key
 	@echo "Picture of $(DESIGN)"
 	$(VIEWER) -log $(BUILD)/4_picture.log flow/picture.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/4_picture.log; exit 1; }
+
+# Clock trees, their repair and legalization
+$(CTS_DB): $(BUILD)/cts.key
+	@echo "Clock tree synthesis of $(DESIGN)"
+	FLOW_SHIFT_SDC=$(SHIFT_SDC) $(LAYOUT) -log $(BUILD)/5_cts.log flow/cts.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/5_cts.log; exit 1; }
+
+# Global route, repair, detailed route and fill
+$(ROUTE_DB): $(BUILD)/route.key
+	@echo "Routing $(DESIGN)"
+	$(LAYOUT) -log $(BUILD)/6_route.log flow/route.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/6_route.log; exit 1; }
+
+# Scripted repair of the routed database
+$(ECO_DB): $(BUILD)/eco.key
+	@echo "ECO on $(DESIGN)"
+	FLOW_SHIFT_SDC=$(SHIFT_SDC) $(LAYOUT) -log $(BUILD)/7_eco.log flow/eco.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/7_eco.log; exit 1; }
+
+# Final database, parasitics and timing at both corners, from the repaired database
+$(FINAL_DB): $(BUILD)/final.key
+	@echo "Final reports of $(DESIGN)"
+	FLOW_MODE=func FLOW_FINAL_FROM=eco.odb $(LAYOUT) -log $(BUILD)/8_final_func.log flow/final.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/8_final_func.log; exit 1; }
+	FLOW_MODE=shift FLOW_SDC=$(SHIFT_SDC) $(LAYOUT) -log $(BUILD)/8_final_shift.log flow/final.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/8_final_shift.log; exit 1; }
+
+# Merge the cells' layout into the routed design
+$(FINAL_GDS): $(BUILD)/gds.key
+	@echo "GDS of $(DESIGN)"
+	$(GDS_MERGE) -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -rd picture=$(BUILD)/final.png > $(BUILD)/9_gds.log 2>&1 || { tail -20 $(BUILD)/9_gds.log; exit 1; }
+
+# Sign-off of the whole block, into its default folder
+signoff: $(FINAL_GDS)
+	cp $(SYNTH_NETLIST) $(BUILD)/synth.v
+	signoff run signoff/$(DESIGN).toml -j 4
 
 # Checks of the placed design
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config $(CFG) \
@@ -115,10 +173,6 @@ ci-flow: $(GPLACE_DB) $(SHIFT_SDC)
 	@grep -E '^(check_setup|Constraint|CI checks)' $(BUILD)/ci_shift.out
 	@echo "Checking floorplan and scan of $(DESIGN)"
 	$(CHECK_FLOORPLAN)
-
-cts route gds signoff:
-	@echo "$@: not yet implemented"
-	@exit 1
 
 clean:
 	rm -rf $(BUILD)

@@ -18,6 +18,9 @@ set cfg(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx3* DFFL* DHL* D
 # so synthesis keeps every placed kit cell, and layout keeps them by instance name.
 set cfg(keep_cells) {*_ASAP7_75t_*}
 set cfg(clock_cells) {*.u_icg *.u_mux *.u_sel_inv *.u_delay}
+# The root, half and qtr trees start from these cells, which stand together at the core centre.
+set cfg(tree_sources) {u_clkgen.u_root_mux.* u_clkgen.u_half_mux.* u_clkgen.u_qtr_mux.*
+  u_clkgen.u_half_delay.* u_clkgen.u_qtr_delay.* u_clkgen.divider*}
 
 # Floorplan
 set cfg(utilization) 0.53
@@ -56,3 +59,33 @@ set cfg(sync_first) {*.meta*}
 # Placement
 set cfg(place_density) 0.70
 set cfg(repair_dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx3* DFFL* DHL* ICGx*DC*}
+
+# Clock tree
+# Clock wires are priced on M5, whose resistance is well under the platform's default
+# clock wire value, and trunks route on M4 to M7. The memories' clock pins leave the tree while it is built, and are
+# then joined to the nearest leaf of their own clock, so that they are clocked with their registers.
+set cfg(clock_wire_layer) M5
+set cfg(clock_layers) M4-M7
+set cfg(clock_root_buffer) BUFx12f_ASAP7_75t_L
+set cfg(clock_buffers) {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cfg(clock_max_skew) 60
+set cfg(balance_buffer) BUFx4f_ASAP7_75t_L
+set cfg(balance_steps) 32
+set cfg(balance_tolerance) 10
+set cfg(macro_clock_pins) {clk rclk wclk}
+set cfg(hold_margin) 10
+set cfg(eco_hold_margin) 3
+set cfg(setup_margin) 0
+
+# Scan inputs in functional mode
+# Sign-off times the scan inputs in functional mode against plain clk_root at a delay of 0,
+# so hold at the chain heads is checked against the whole tree latency. The flow adds the
+# same check before each hold repair, and the repair delays those inputs.
+set cfg(scan_in_clock) clk_root
+
+# Routing
+# M1 holds the cells' pins and the rails, and the platform routes no signal on it,
+# so routing starts on M2. M8 and M9 stay free for the chip grid.
+set cfg(route_min_layer) M2
+set cfg(route_adjustment) 0.25
+set cfg(fillers) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

@@ -157,6 +157,67 @@ source $flow_dir/pins.tcl
 tapcell -distance $cfg(tap_distance) -tapcell_master $cfg(tap_cell) -endcap_master $cfg(tap_cell) \
   -halo_width_x $cfg(row_halo) -halo_width_y $cfg(row_halo)
 
+# Place the tree sources at the core centre
+# The history stack fills the centre itself, so the clock muxes, bypass delays and divider
+# stand at its west edge, level with the channel between the two macros. The clk_root port
+# lies on the west edge at the same height.
+proc free_site {width x_start y_target} {
+  global occupied
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend candidates [list $row [expr {abs([$box yMin] - $y_target)}]]
+  }
+  foreach entry [lsort -integer -index 1 $candidates] {
+    set row [lindex $entry 0]
+    set box [$row getBBox]
+    set step [$row getSpacing]
+    set x [expr {[$box xMin] + (($x_start - [$box xMin]) / $step) * $step}]
+    for {set tries 0} {$tries < 200 && $x >= [$box xMin]} {incr tries} {
+      if {$x + $width <= [$box xMax]} {
+        set clear 1
+        foreach taken $occupied {
+          lassign $taken x0 y0 x1 y1
+          if {$x < $x1 && $x + $width > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          lappend occupied [list $x [$box yMin] [expr {$x + $width}] [$box yMax]]
+          return [list $x [$box yMin] [$row getOrient]]
+        }
+      }
+      incr x -$step
+    }
+  }
+  error "no free site for a tree source near ($x_start, $y_target)"
+}
+
+set occupied {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    set box [$inst getBBox]
+    lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set stack_west [[$hist_lo getBBox] xMin]
+set centre_y [expr {round(($core_y0 + $core_y1) / 2 * $dbu)}]
+set sources 0
+foreach pattern $cfg(tree_sources) {
+  foreach cell [get_cells -quiet $pattern] {
+    set inst [$block findInst [get_name $cell]]
+    set width [[$inst getMaster] getWidth]
+    lassign [free_site $width [expr {$stack_west - round($cfg(row_halo) * $dbu) - $width}] $centre_y] x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr sources
+  }
+}
+puts [format "Tree sources: %d cells west of the history stack at y %.2f um" $sources [expr {$centre_y / double($dbu)}]]
+
 # Build the power grid
 source $flow_dir/pdn.tcl
 

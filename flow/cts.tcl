@@ -1,0 +1,263 @@
+# Clock tree synthesis of fext
+
+set setup_from $::env(FLOW_BUILD)/4_place.odb
+source [file dirname [file normalize [info script]]]/setup.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal $cfg(route_min_layer)-$cfg(max_layer) -clock $cfg(clock_layers)
+set_wire_rc -clock -layer $cfg(clock_wire_layer)
+
+# Spread of the clock arrivals at the registers of each clock, at the slow corner
+# The divider flops are clocked at the root on purpose and are left out.
+proc report_arrivals {title} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[string match u_clkgen.divider* [get_full_name $pin]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      continue
+    }
+    foreach clock [get_property $pin clocks] {
+      dict lappend arrivals [get_name $clock] $arrival
+    }
+  }
+  puts "Clock arrivals at register clock pins, $title"
+  set spans [dict create]
+  foreach clock [lsort [dict keys $arrivals]] {
+    set times [dict get $arrivals $clock]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "  %-9s %6d pins  min %7.1f  mean %7.1f  max %7.1f  spread %6.1f ps" \
+      $clock [llength $times] $low $mean $high [expr {$high - $low}]]
+    dict set spans $clock [list $low $high]
+  }
+  set related {clk_root clk_half clk_qtr}
+  foreach first $related {
+    foreach second $related {
+      if {$first ne $second && [dict exists $spans $first] && [dict exists $spans $second]} {
+        set late [expr {[lindex [dict get $spans $first] 1] - [lindex [dict get $spans $second] 0]}]
+        puts [format "  latest %s against earliest %s: %6.1f ps" $first $second $late]
+      }
+    }
+  }
+}
+
+# Take the memories' clock pins off their nets, keeping each pin's driver
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach name $cfg(macro_clock_pins) {
+    set pin [$inst findITerm $name]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$pin getNet] getFirstOutput]
+    lappend macro_clocks [list $pin [$driver getInst] [[$driver getMTerm] getName]]
+    $pin disconnect
+  }
+}
+puts "Memory clock pins taken off the tree: [llength $macro_clocks]"
+
+# Build the trees
+# The bound on skew keeps the builder from trading skew for slack, which the crossings
+# between the three related clocks cannot afford.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $cfg(clock_root_buffer) -buf_list $cfg(clock_buffers) \
+  -max_skew $cfg(clock_max_skew) -no_inverters
+report_cts -out_file $build/5_cts_tree.rpt
+
+# Hang each memory clock pin on the nearest leaf net of its own tree
+proc leaf_nets {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set feeds_register 0
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set master [[$pin getInst] getMaster]
+      if {[$master isSequential]} {
+        set feeds_register 1
+      } elseif {[string match BUF* [$master getName]]} {
+        set output [[$pin getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+    if {$feeds_register} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+foreach entry $macro_clocks {
+  lassign $entry pin source output
+  set start [[$source findITerm $output] getNet]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach net [leaf_nets $start] {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts [format "  %s/%s on %s, %.1f um from its driver" [[$pin getInst] getName] [[$pin getMTerm] getName] \
+    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Clock the divider and the bypass delays straight from the root mux
+# The tree builder takes the divider for a register and hangs it on a leaf of the root
+# tree, which puts the whole depth of the root tree in front of the half and qtr trees.
+set root_net [[[$block findInst u_clkgen.u_root_mux.u_mux] findITerm Y] getNet]
+set divider_cells [get_cells {u_clkgen.divider* u_clkgen.u_half_delay.* u_clkgen.u_qtr_delay.*}]
+unset_dont_touch $divider_cells
+set divider_pins {}
+foreach cell $divider_cells {
+  foreach pin [[$block findInst [get_name $cell]] getITerms] {
+    if {[$pin isInputSignal] && [[$pin getMTerm] getName] in {CLK A}} {
+      lappend divider_pins $pin
+    }
+  }
+}
+foreach pin $divider_pins {
+  set old [$pin getNet]
+  $pin disconnect
+  $pin connect $root_net
+  set driver [$old getFirstOutput]
+  if {$driver ne "NULL" && [llength [$old getITerms]] == 1} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $old
+  }
+}
+set_dont_touch $divider_cells
+puts "Divider and bypass pins on the root mux output: [llength $divider_pins]"
+
+# Read the constraints again, so that port budgets count from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+# Check hold at the chain heads against the functional clock, as sign-off does
+set_input_delay -min 0 -clock $cfg(scan_in_clock) -add_delay [get_ports {scan_in[*]}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_arrivals "after the tree"
+
+# Delay the earlier trees at their roots until the three clocks arrive together
+proc mean_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[string match u_clkgen.divider* [get_full_name $pin]]} {
+      continue
+    }
+    set names {}
+    foreach found [get_property $pin clocks] {
+      lappend names [get_name $found]
+    }
+    if {[lsearch -exact $names $clock] >= 0} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+proc delay_tree {source clock target} {
+  global cfg block divider_pins
+  set added {}
+  for {set step 0} {$step < $cfg(balance_steps)} {incr step} {
+    set mean [mean_arrival $clock]
+    if {$mean >= $target - $cfg(balance_tolerance)} {
+      break
+    }
+    set net [[[$block findInst $source] findITerm Y] getNet]
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal] && [lsearch -exact $divider_pins $pin] < 0} {
+        lappend loads [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+      }
+    }
+    set buffer [insert_buffer -buffer_cell $cfg(balance_buffer) -load_pins $loads \
+      -buffer_name ${clock}_balance -net_name ${clock}_balance]
+    lappend added $buffer
+    estimate_parasitics -placement
+  }
+  if {[llength $added] > 0} {
+    set_dont_touch $added
+  }
+  puts [format "  %s: %d delay cells, mean arrival %.1f ps against %.1f ps" $clock [llength $added] [mean_arrival $clock] $target]
+}
+
+# In shift every tree runs on scan_clk, so the clk_reg tree is brought to the same arrival too.
+set mux_cells [get_cells {u_clkgen.u_root_mux.u_mux u_clkgen.u_half_mux.u_mux u_clkgen.u_qtr_mux.u_mux u_clkgen.u_reg_mux.u_mux}]
+unset_dont_touch $mux_cells
+set target [tcl::mathfunc::max [mean_arrival clk_root] [mean_arrival clk_half] [mean_arrival clk_qtr]]
+puts [format "Balancing the related trees to a mean arrival of %.1f ps" $target]
+foreach {source clock} {u_clkgen.u_root_mux.u_mux clk_root u_clkgen.u_half_mux.u_mux clk_half
+  u_clkgen.u_qtr_mux.u_mux clk_qtr u_clkgen.u_reg_mux.u_mux clk_reg} {
+  delay_tree $source $clock $target
+}
+set_dont_touch $mux_cells
+estimate_parasitics -placement
+report_arrivals "after balancing"
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+# Repair setup, then hold with a margin for the routes to come
+repair_design
+repair_timing -setup -setup_margin $cfg(setup_margin)
+repair_timing -hold -hold_margin $cfg(hold_margin)
+detailed_placement
+
+# Report functional timing
+estimate_parasitics -placement
+report_checks -path_delay max -format full_clock_expanded -digits 1 > $build/5_cts_timing.rpt
+report_checks -path_delay min -format full_clock_expanded -digits 1 >> $build/5_cts_timing.rpt
+report_arrivals "after repair"
+report_clock_skew -digits 1
+puts "Functional mode after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Repair hold in shift, where the scan paths and every crossing run on scan_clk
+# Switching the mode drops the functional constraints, so this comes last.
+set_mode shift
+read_sdc $::env(FLOW_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "Shift mode before repair"
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $cfg(hold_margin)
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+# Report shift timing
+estimate_parasitics -placement
+report_checks -path_delay min -format full_clock_expanded -digits 1 > $build/5_cts_shift_timing.rpt
+puts "Shift mode after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+
+# Save the stage
+write_db $build/5_cts.odb
+write_def $build/5_cts.def
+write_verilog $build/5_cts.v
