@@ -1,10 +1,14 @@
 include = "signoff/fext.limits.toml"
 design = "design.json"
 
+# The layout folder; a run on a saved copy passes -D layout=FOLDER
+[vars]
+layout = "build/fext"
+
 [files]
-synth = "build/fext/synth.v"
-def = "build/fext/final.def"
-gds = "build/fext/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Modes
 [[mode]]
