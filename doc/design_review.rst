@@ -307,3 +307,34 @@ or run is not written or has not run yet.
      - Framing run with seed 5, whose late starts hold the window taps
        behind DEC jobs (passes). A command queued behind a window job
        (planned).
+   * - VF-3
+     - The first placement missed clk_root by 157 ps in the first update
+       stage, where the leakage shift fed a 24-bit three-term subtraction
+       behind the memory read register.
+     - Serious
+     - The first stage holds only the shifts and their rounding bits; the
+       second forms W - rs(W, leak) + rs(G, step) as one sum.
+     - Run R2, then R4: every clock met at placement (+29.7 ps on clk_root)
+   * - VF-4
+     - Sign-off's hold check failed by 482 ps at the 16 chain heads, because
+       sign-off times the scan inputs against clk_root in functional mode and
+       the flow had not.
+     - Serious
+     - The flow times the scan inputs against clk_root before each
+       functional hold repair.
+     - Sign-off's slack check on run R5 (hold +10.1 ps)
+   * - VF-5
+     - A buffer at every input port broke setup by 111 ps on the divider's
+       reset, since the divider is clocked at the root mux, about 480 ps
+       ahead of the registers, and took its reset from the whole reset tree.
+     - Serious
+     - The divider takes a local registered copy of the root reset.
+     - Sign-off's electrical check with port buffers (planned)
+   * - VF-6
+     - Insertion is about 560 ps on all three related clocks against 350
+       and 420 ps. The divider, its inverter and the half and qtr muxes add
+       about 170 ps ahead of the half and qtr trees, and the 80 ps skew
+       target carries the same arrival to clk_root.
+     - Serious
+     - Open. Faster clock cells and trees are being tried.
+     - Clock check on run R5 (fails); later runs (planned)

@@ -62,7 +62,19 @@ that decided something.
      - not run
      - 26,035
      - 171,431 placed
+   * - R5
+     - ``af21d23`` (RTL of ``681332f``)
+     - GDS, whole sign-off
+     - +16.2
+     - 0
+     - +10.9
+     - 10
+     - 0
+     - 26,791
+     - 173,693 routed
 
 A record in this folder accompanies each run, under the run's name and
 title: R1, flow bring-up; R2, first synthesis of the full design; R3,
-placement without setup repair; R4, placement with setup repair.
+placement without setup repair; R4, placement with setup repair; R5, first
+routed design and its whole sign-off run. From R5 on, timing is after
+extraction with propagated clocks.
