@@ -13,6 +13,7 @@ module fext_clkgen (
 );
 
   logic       sync_q;
+  logic       reset_q;
   logic [7:0] reset_age;
   logic       divider_clear;
   logic [1:0] divider;
@@ -45,6 +46,13 @@ module fext_clkgen (
     end
   end
 
+  // copy the root reset next to the divider
+  // The divider is clocked at the root mux, ahead of the register trees, so it
+  // takes the reset from this local copy rather than from the whole reset tree.
+  always_ff @(posedge root_clk) begin
+    reset_q <= rst_root;
+  end
+
   // count root edges in reset
   // The divider keeps running for the first 8 root edges of a reset, so the
   // half and qtr domains see at least two edges with their reset asserted
@@ -58,7 +66,7 @@ module fext_clkgen (
     end
   end
 
-  assign divider_clear = rst_root && reset_age[7];
+  assign divider_clear = reset_q && reset_age[7];
 
   // Down counter: bit 0 is clk_half, bit 1 is clk_qtr, and both rise on the
   // 0 -> 3 step, so every clk_qtr rising edge is also a clk_half rising edge.
@@ -70,7 +78,7 @@ module fext_clkgen (
   // phase of clk_half by one root cycle per hold and never shortens a phase.
   // At most three holds are needed, so clk_qtr rises on edge k + 8 and every
   // fourth root edge after it, from any divider state.
-  assign stretch = !rst_root && !sync_q && divider[0] && (divider != target);
+  assign stretch = !reset_q && !sync_q && divider[0] && (divider != target);
 
   always_ff @(posedge root_clk) begin
     if (divider_clear) begin
