@@ -56,3 +56,42 @@ Sign-off's slack and electrical checks on this database: slack passed all 42
 items (setup +30.4 ps, hold +10.1 ps, both modes at SS, TT and FF; paths into
 the memories rest on their typical-only views and are estimates), and
 electrical failed on port buffers (18 input ports meet logic with no buffer).
+
+Whole sign-off
+--------------
+
+A whole run of the sign-off command on this layout (``-j 4``, about 72
+minutes, at most about 30 GB of memory) ended as follows:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 18 ports meet logic with no buffer or pad between
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 5.3966 % (at most 3), 37.8 mV at u_est_buf.u_macro
+           fail drop/VSS: 13.845 % (at most 3), 96.9 mV at u_bank[1].u_core.u_coef_a.u_macro
+   ERROR record       runs/signoff.csv has no row for fext
+   figures: synth_cells=1.587e+05 power_mw=118.07 setup_slack_ns=0.030394
+            hold_slack_ns=0.010143 wire_length_um=8.5623e+05
+   SIGNOFF FAIL fext (not signed off): 26 passed; failed: ir, electrical, record
+
+The record row was written afterwards with the area figures. The project's
+own checks on this layout: the scan shift passed all 16 chains, the cell-mix
+check passed (0% SLVT, aspect 1.600, 53.0% starting utilization), the
+crossing report passed in functional mode, and the clock check failed on
+insertion and on launch and capture skew between clk_root and clk_half
+(up to 144 ps, read from early arrivals of the divided clocks that are about
+200 ps below their late ones; sign-off's setup and hold on the same paths
+pass, so the check's figure is still being reviewed).
