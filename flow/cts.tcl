@@ -10,6 +10,7 @@ set_wire_rc -clock -layer $cfg(clock_wire_layer)
 # The divider flops are clocked at the root on purpose and are left out.
 proc report_arrivals {title} {
   set arrivals [dict create]
+  set latest [dict create]
   foreach pin [all_registers -clock_pins] {
     if {[string match u_clkgen.divider* [get_full_name $pin]]} {
       continue
@@ -20,9 +21,13 @@ proc report_arrivals {title} {
     }
     foreach clock [get_property $pin clocks] {
       dict lappend arrivals [get_name $clock] $arrival
+      dict lappend latest [get_name $clock] [list $arrival [get_full_name $pin]]
     }
   }
   puts "Clock arrivals at register clock pins, $title"
+  foreach clock [lsort [dict keys $latest]] {
+    puts "  latest $clock pins: [lrange [lsort -real -decreasing -index 0 [dict get $latest $clock]] 0 2]"
+  }
   set spans [dict create]
   foreach clock [lsort [dict keys $arrivals]] {
     set times [dict get $arrivals $clock]
@@ -62,10 +67,87 @@ foreach inst [$block getInsts] {
 }
 puts "Memory clock pins taken off the tree: [llength $macro_clocks]"
 
+# Move each clock gate to the middle of its registers
+# The placer skips the large gated clock nets and leaves each gate beside its enable logic,
+# up to 120 um from its registers, which lengthens the tree behind the gate.
+foreach cell [get_cells $cfg(centre_clock_gates)] {
+  set inst [$block findInst [get_name $cell]]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
+    set sink [$pin getInst]
+    if {![$pin isInputSignal] || [[$sink getMaster] isBlock]} {
+      continue
+    }
+    set box [$sink getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    continue
+  }
+  lassign [$inst getLocation] old_x old_y
+  set new_x [expr {round($sum_x / $count)}]
+  set new_y [expr {round($sum_y / $count)}]
+  $inst setLocation $new_x $new_y
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "  %s moved %.1f um to the middle of %d registers" [$inst getName] \
+    [expr {(abs($new_x - $old_x) + abs($new_y - $old_y)) / double($dbu)}] $count]
+}
+detailed_placement
+
+# Swap the divider, the clock muxes and the clock gates to their SLVT masters
+# The cells ahead of the half and qtr trees add to their insertion delay, and the tree
+# builder balances against the delays it sees, so this comes before the tree.
+set db [ord::get_db]
+set fast_cells {}
+foreach {pattern master} $cfg(fast_clock_cells) {
+  foreach cell [get_cells -quiet $pattern] {
+    lappend fast_cells [list [get_name $cell] $master]
+  }
+}
+
+# Add the inverters between the divider and the half and qtr muxes
+foreach cell [get_cells u_clkgen.divider*] {
+  set output [[$block findInst [get_name $cell]] findITerm QN]
+  foreach pin [[$output getNet] getITerms] {
+    set load [$pin getInst]
+    if {![$pin isInputSignal] || ![string match INV* [[$load getMaster] getName]]} {
+      continue
+    }
+    foreach next [[[$load findITerm Y] getNet] getITerms] {
+      if {[string match u_clkgen.u_*_mux.u_mux [[$next getInst] getName]]} {
+        lappend fast_cells [list [$load getName] $cfg(divider_inverter)]
+        break
+      }
+    }
+  }
+}
+# Swap the masters
+# A fixed cell that grows is freed, so that legalizing can move it off its neighbours.
+foreach entry $fast_cells {
+  lassign $entry name master
+  set cell [get_cells $name]
+  set inst [$block findInst $name]
+  set width [[$inst getMaster] getWidth]
+  unset_dont_touch $cell
+  $inst swapMaster [$db findMaster $master]
+  if {[[$inst getMaster] getWidth] != $width && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+  set_dont_touch $cell
+  puts "  $name is now $master"
+}
+puts "Clock cells on SLVT: [llength $fast_cells]"
+detailed_placement
+
 # Build the trees
 # The bound on skew keeps the builder from trading skew for slack, which the crossings
 # between the three related clocks cannot afford.
 estimate_parasitics -placement
+unset_dont_use [concat $cfg(clock_root_buffer) $cfg(clock_buffers)]
 clock_tree_synthesis -root_buf $cfg(clock_root_buffer) -buf_list $cfg(clock_buffers) \
   -max_skew $cfg(clock_max_skew) -no_inverters
 report_cts -out_file $build/5_cts_tree.rpt
@@ -115,10 +197,23 @@ foreach entry $macro_clocks {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts [format "  %s/%s on %s, %.1f um from its driver" [[$pin getInst] getName] [[$pin getMTerm] getName] \
-    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  # Drive the pin from a buffer of its own beside the leaf buffer, on the leaf's input net
+  # A memory clock pin on the leaf net itself came about 50 ps after the registers of that
+  # leaf, from its pin load and the wire to the memory's edge.
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  $pin connect $parent
+  lassign [$leaf_buffer getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  set memory_pin [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+  set buffer [insert_buffer -buffer_cell $cfg(memory_clock_buffer) -load_pins $memory_pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name memory_clock -net_name memory_clock]
+  set_dont_touch $buffer
+  puts [format "  %s/%s behind %s, %.1f um from its leaf buffer" [[$pin getInst] getName] [[$pin getMTerm] getName] \
+    [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
 }
+set_dont_use [concat $cfg(clock_root_buffer) $cfg(clock_buffers)]
 
 # Clock the divider and the bypass delays straight from the root mux
 # The tree builder takes the divider for a register and hangs it on a leaf of the root
@@ -157,6 +252,7 @@ estimate_parasitics -placement
 report_arrivals "after the tree"
 
 # Delay the earlier trees at their roots until the three clocks arrive together
+# The root tree is held a set lead ahead of the others (cfg balance_lead).
 proc mean_arrival {clock} {
   set total 0.0
   set count 0
@@ -209,7 +305,8 @@ set target [tcl::mathfunc::max [mean_arrival clk_root] [mean_arrival clk_half] [
 puts [format "Balancing the related trees to a mean arrival of %.1f ps" $target]
 foreach {source clock} {u_clkgen.u_root_mux.u_mux clk_root u_clkgen.u_half_mux.u_mux clk_half
   u_clkgen.u_qtr_mux.u_mux clk_qtr u_clkgen.u_reg_mux.u_mux clk_reg} {
-  delay_tree $source $clock $target
+  set lead [expr {[dict exists $cfg(balance_lead) $clock] ? [dict get $cfg(balance_lead) $clock] : 0}]
+  delay_tree $source $clock [expr {$target - $lead}]
 }
 set_dont_touch $mux_cells
 estimate_parasitics -placement

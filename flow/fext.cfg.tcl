@@ -5,6 +5,8 @@ set cfg(top) fext
 set cfg(platform) [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 set cfg(corner) SS
 set cfg(flavours) {R L}
+# Layout also reads SLVT, for the clock cells only: repair may not pick it.
+set cfg(layout_flavours) {R L SL}
 set cfg(site) asap7sc7p5t
 set cfg(macros) {fakeram_32x46 fakeregfile_32x46 fakeregfile_64x64}
 
@@ -58,18 +60,36 @@ set cfg(sync_first) {*.meta*}
 
 # Placement
 set cfg(place_density) 0.70
-set cfg(repair_dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx3* DFFL* DHL* ICGx*DC*}
+set cfg(repair_dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx3* DFFL* DHL* ICGx*DC* *_ASAP7_75t_SL}
+
+# Port buffers
+set cfg(port_buffer) BUFx2_ASAP7_75t_R
 
 # Clock tree
 # Clock wires are priced on M5, whose resistance is well under the platform's default
 # clock wire value, and trunks route on M4 to M7. The memories' clock pins leave the tree while it is built, and are
-# then joined to the nearest leaf of their own clock, so that they are clocked with their registers.
+# then driven by a buffer of their own beside the nearest leaf buffer of their clock, so that they are clocked
+# with their registers.
 set cfg(clock_wire_layer) M5
 set cfg(clock_layers) M4-M7
-set cfg(clock_root_buffer) BUFx12f_ASAP7_75t_L
-set cfg(clock_buffers) {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cfg(clock_root_buffer) BUFx12f_ASAP7_75t_SL
+set cfg(clock_buffers) {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# The cells in front of the half and qtr trees, and the clock gates, are swapped to SLVT
+# before the tree is built: instance pattern, then the new master.
+set cfg(fast_clock_cells) {
+  u_clkgen.divider*   DFFHQNx2_ASAP7_75t_SL
+  u_clkgen.u_*_mux.u_mux AO22x2_ASAP7_75t_SL
+  *.u_icg             ICGx2_ASAP7_75t_SL
+}
+set cfg(divider_inverter) INVx3_ASAP7_75t_SL
+# The clock gates go to the middle of their registers before the tree is built.
+set cfg(centre_clock_gates) {*.u_icg}
 set cfg(clock_max_skew) 60
+set cfg(memory_clock_buffer) BUFx12f_ASAP7_75t_SL
 set cfg(balance_buffer) BUFx4f_ASAP7_75t_L
+# The root tree is brought this far ahead of the half and qtr trees, whose divider
+# and mux delay the root tree has no counterpart for.
+set cfg(balance_lead) {clk_root 35}
 set cfg(balance_steps) 32
 set cfg(balance_tolerance) 10
 set cfg(macro_clock_pins) {clk rclk wclk}
@@ -88,4 +108,5 @@ set cfg(scan_in_clock) clk_root
 # so routing starts on M2. M8 and M9 stay free for the chip grid.
 set cfg(route_min_layer) M2
 set cfg(route_adjustment) 0.25
-set cfg(fillers) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+set cfg(fillers) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

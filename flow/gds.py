@@ -10,7 +10,7 @@ import sys
 import pya
 
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
-flavours = ["R", "L"]
+flavours = ["R", "L", "SL"]
 macros = ["fakeram_32x46", "fakeregfile_32x46", "fakeregfile_64x64"]
 # The kit ships no layout for the fake memories: they stay empty, as black boxes.
 allow_empty = ["fake*"]

@@ -8,7 +8,7 @@ set build $::env(FLOW_BUILD)
 # Read the libraries of both corners
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
-  foreach flavour $cfg(flavours) {
+  foreach flavour $cfg(layout_flavours) {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
       set lib [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_*.lib*]] 0]
       read_liberty -corner $corner $lib
@@ -23,7 +23,7 @@ foreach {corner tag} {slow SS fast FF} {
 # Read the design, from the netlist or from a saved stage
 if {[string match *.v $setup_from]} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach flavour $cfg(flavours) {
+  foreach flavour $cfg(layout_flavours) {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
   }
   foreach macro $cfg(macros) {
