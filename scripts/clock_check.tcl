@@ -45,7 +45,7 @@ source [setting FLOW_CFG flow/fext.cfg.tcl]
 set platform $cfg(platform)
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
-  foreach flavour $cfg(flavours) {
+  foreach flavour $cfg(layout_flavours) {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
       read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_*.lib*]] 0]
     }
@@ -57,7 +57,7 @@ foreach {corner tag} {slow SS fast FF} {
 
 # Read the layout
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour $cfg(flavours) {
+foreach flavour $cfg(layout_flavours) {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 foreach macro $cfg(macros) {

@@ -43,14 +43,17 @@ if [ ! -s "$out/expect.txt" ] || [ ! -s "$simulated" ]; then
   exit 1
 fi
 
-# list the netlist, the kit's logic cells with LVT copies, own sequential cells and memory models
+# list the netlist, the kit's logic cells with LVT and SLVT copies, own sequential cells and memory models
 files=("$simulated")
-for model in "$kit"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_*.v; do
-  copy="$out/cells/$(basename "$model" .v | sed 's/_RVT_/_LVT_/').v"
-  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$model" > "$copy"
-  files+=("$model" "$copy")
+for model in "$kit"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_*.v "$kit/empty.v"; do
+  files+=("$model")
+  for flavour in L SL; do
+    copy="$out/cells/$(basename "$model" .v)_$flavour.v"
+    sed -e "s/_ASAP7_75t_R\\b/_ASAP7_75t_$flavour/g" "$model" > "$copy"
+    files+=("$copy")
+  done
 done
-files+=("$kit/empty.v" tests/scan_shift_cells.sv)
+files+=(tests/scan_shift_cells.sv)
 files+=(rtl/models/fakeram_32x46.sv rtl/models/fakeregfile_32x46.sv rtl/models/fakeregfile_64x64.sv)
 files+=(tests/scan_shift_tb.sv)
 printf '%s\n' "${files[@]}" > "$out/files.f"

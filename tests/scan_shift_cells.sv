@@ -156,3 +156,60 @@ module ICGx1_ASAP7_75t_L (
   end
   assign GCLK = CLK & enable;
 endmodule
+
+// SLVT and wider clock cells that layout swaps in on the clock paths
+module DFFHQNx2_ASAP7_75t_SL (
+  output logic QN,
+  input  logic D,
+  input  logic CLK
+);
+  always_ff @(posedge CLK) begin
+    QN <= ~D;
+  end
+endmodule
+
+module ICGx2_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+  logic enable;
+  always_latch begin
+    if (!CLK) begin
+      enable = ENA | SE;
+    end
+  end
+  assign GCLK = CLK & enable;
+endmodule
+
+module ICGx2_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+  logic enable;
+  always_latch begin
+    if (!CLK) begin
+      enable = ENA | SE;
+    end
+  end
+  assign GCLK = CLK & enable;
+endmodule
+
+module ICGx2_ASAP7_75t_SL (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+  logic enable;
+  always_latch begin
+    if (!CLK) begin
+      enable = ENA | SE;
+    end
+  end
+  assign GCLK = CLK & enable;
+endmodule
+
