@@ -72,9 +72,20 @@ that decided something.
      - 0
      - 26,791
      - 173,693 routed
+   * - R6
+     - ``6f934fa`` (RTL of ``592eca3``)
+     - GDS
+     - +27.2
+     - 0
+     - +11.5
+     - 1
+     - 0
+     - 26,573
+     - 170,732 routed
 
 A record in this folder accompanies each run, under the run's name and
 title: R1, flow bring-up; R2, first synthesis of the full design; R3,
 placement without setup repair; R4, placement with setup repair; R5, first
-routed design and its whole sign-off run. From R5 on, timing is after
+routed design and its whole sign-off run; R6, port buffers and faster
+clock trees. From R5 on, timing is after
 extraction with propagated clocks.
