@@ -71,7 +71,8 @@ or run is not written or has not run yet.
        sampling an estimate to driving its error (82 - D = 16 edges).
      - Workload run, errors four blocks after their decisions with the
        burstiest admitted patterns, ``FIGURE latency_qtr_cycles`` 52
-       against 56 (passes)
+       against 56 (passes); sign-off's bench and goals checks on runs R5
+       and R6 (pass)
    * - DR-6
      - The kit's scan flops have no reset pin, and gated domains saw no clock
        during reset, leaving X on memory enables.
@@ -125,15 +126,16 @@ or run is not written or has not run yet.
        159,000 cells, so ``NUM_BANKS`` stays at 4, the nearest to 50,000,
        and the plan states the size and where it goes.
      - First synthesis, 158,968 cells, 26,817 of them registers, and
-       23,162.8 um2 of cell area
+       23,162.8 um2 of cell area (run R2); 158,710 cells in run R3
    * - DR-12
      - The update into the memory's data pins took about 1,000 ps in one
        stage.
      - Serious
      - Two update stages and a register at the data pins, so a write lands
        five cycles after its read.
-     - Placed slow-corner timing of the bank, and fast-corner hold at the
-       memory pins (planned)
+     - Placed slow-corner timing, clk_root +29.7 ps (run R4); routed
+       setup +27.2 ps and fast-corner hold +11.5 ps, memory pins included
+       (run R6); sign-off's slack check on run R5 (passes)
    * - DR-13
      - A freeze written in mid-round reached some banks before their writes
        and others after.
@@ -173,7 +175,8 @@ or run is not written or has not run yet.
      - Minor
      - The die is the core plus its inset of 2.052 um in x and 2.160 um in
        y, 1.6:1, from 53% starting utilization with scan flops counted.
-     - Floorplan check of die, core and starting utilization in CI (planned)
+     - Floorplan check in CI (passes on every landing); cell-mix check on
+       run R6: aspect 1.600, 53.0% starting utilization (passes)
    * - DR-18
      - The block's 3% IR drop adds to the chip grid's own drop.
      - Minor
@@ -187,8 +190,10 @@ or run is not written or has not run yet.
      - Minor
      - The bypass leg of each mux has a delay equal to the divider's
        clock-to-output.
-     - Inter-clock skew and crossing hold in both modes at both corners, in
-       the crossing report (planned)
+     - Crossing report in functional mode on run R5 (passes at both
+       corners); clock check on run R6: 53.2 ps at the slow corner, 102.9
+       ps at the fast corner between clk_half and clk_root (fails, open);
+       shift mode on run R6 (not run)
    * - DR-20
      - The plan gave the 23 x 16 complex multiply one stage, about 1.1 ns.
      - Minor
@@ -329,12 +334,15 @@ or run is not written or has not run yet.
        ahead of the registers, and took its reset from the whole reset tree.
      - Serious
      - The divider takes a local registered copy of the root reset.
-     - Sign-off's electrical check with port buffers (planned)
+     - Sign-off's electrical check on run R6 (passes, 13 of 13)
    * - VF-6
      - Insertion is about 560 ps on all three related clocks against 350
        and 420 ps. The divider, its inverter and the half and qtr muxes add
        about 170 ps ahead of the half and qtr trees, and the 80 ps skew
        target carries the same arrival to clk_root.
      - Serious
-     - Open. Faster clock cells and trees are being tried.
-     - Clock check on run R5 (fails); later runs (planned)
+     - SLVT clock cells, clock gates moved to the middle of their
+       registers, a buffer at each memory clock pin and the root tree
+       balanced 35 ps ahead (run R6).
+     - Clock check on run R6: 326.6, 366.4 and 360.5 ps at the slow corner
+       (passes)
