@@ -1136,8 +1136,17 @@ the three.
      - Driven by an x2 buffer, 5 fF load on each output.
 
 Slow-corner setup is closed with scan flops, clock gates, 5% OCV and the
-uncertainties above. RVT and LVT are the base flavours, and SLVT is used only
-where repair needs it, at most 28% of cells.
+uncertainties above. RVT and LVT are the base flavours. SLVT is kept for the
+clock paths: the tree buffers, the divider flops, the clock-mux cells and
+their inverters and the clock gates are SLVT, which keeps insertion within
+350 ps on clk_root and 420 ps on clk_half and clk_qtr. Repair never picks
+SLVT, so its share stays far below the 28% limit (0.4% in run R6).
+
+The root tree is balanced 35 ps ahead of the half and qtr trees at the slow
+corner, because the divided clocks carry the divider's own delay. The divider
+delay scales less than the trees from the slow to the fast corner, so the gap
+between clk_root and clk_half widens there (102.9 ps in run R6, against the
+80 ps target).
 
 Scan
 ====
@@ -1146,7 +1155,7 @@ The block has full scan with 16 chains between ``scan_in`` and ``scan_out``.
 After the floorplan the flops are swapped to SDFHx1, which has only a QN
 output, so each chain inverts at every flop and the expected shift-out value
 depends on the chain's length. Chains are stitched by location after a first
-global placement and balanced to within one flop. A chain stays on one clock
+global placement, grouped by clock tree (1,356 to 1,817 flops each). A chain stays on one clock
 tree where it can, and has a lockup latch where it passes from one tree to
 another. In shift every tree is driven by scan_clk and every clock gate is
 held open by ``scan_en``. The chain lengths come from the first stitched
