@@ -59,3 +59,28 @@ the divider's local reset copy keeps the reset path met.
 The scan chains are intact (16 complete chains, 27,166 scan flops, floorplan
 check). A second run of the same settings from synthesis gave the same final
 netlist and DEF byte for byte.
+
+Whole sign-off
+--------------
+
+A whole run of the sign-off command on this layout (``-j 4``, about 72
+minutes) passed 26 checks, among them bench, coverage, mutants, gatesim,
+equiv, rtl, crossings, slack, clocks, electrical items, DRC, LVS and routing:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+           fail pending/port_buffers: nothing fails under the pending row
+           fext:electrical:port_buffers: remove the row
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 5.3967 % (at most 3), 37.8 mV at u_est_buf.u_macro
+           fail drop/VSS: 10.526 % (at most 3), 73.7 mV at u_bank[1].u_core.u_coef_a.u_macro
+   FAIL  record       4 of 5 items passed
+           fail listed: 12 figures are not in runs/signoff.csv
+   figures: synth_cells=1.5879e+05 power_mw=118.75 setup_slack_ns=0.03328
+            hold_slack_ns=0.010821 die_area_um2=49575
+   SIGNOFF FAIL fext (not signed off): 26 passed; failed: electrical, record; open: ir
+
+Every port buffer is in place; the electrical failure is the open item that
+this run made stale, and it has been removed. Static IR drop and the record
+figures stay open.
