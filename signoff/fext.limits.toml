@@ -74,3 +74,8 @@ max = 90
 [[goal]]
 figure = "bench_latency_qtr_cycles"
 max = 56
+
+# Outline from 53% starting utilization of the frozen netlist, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 49575
