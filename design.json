@@ -8,7 +8,6 @@
   "rtl/fext_bank_rmw_seq.sv",
   "rtl/fext_bank_update.sv",
   "rtl/fext_clkgen.sv",
-  "rtl/fext_clock_delay.sv",
   "rtl/fext_clock_gate.sv",
   "rtl/fext_clock_mux.sv",
   "rtl/fext_fwd_xform.sv",

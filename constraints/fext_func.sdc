@@ -1,7 +1,8 @@
 # Palomar-FEXT functional mode
 
 # Hold the test controls low: in functional mode the clock muxes select
-# clk_root, clk_reg and the divider, and every scan flop takes its D input.
+# clk_root and clk_reg, the clock gates follow their enables, and every scan
+# flop takes its D input.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -10,19 +11,18 @@ create_clock -name clk_root -period 888.9 [get_ports clk_root]
 set_clock_uncertainty -setup 27 [get_clocks clk_root]
 set_clock_uncertainty -hold 8 [get_clocks clk_root]
 
-# Define the divided clocks on the bypass mux outputs, which are the roots of
-# their trees in both modes. A generated clock on the divider flop itself
-# crashes the tree builder. The divider and the mux count as source latency.
-set half_root [get_pins {u_clkgen.u_half_mux.u_mux/Y}]
+# Define the divided clocks on the half and qtr gate outputs, which start
+# their trees. Each gate passes one root high phase in every two or four root
+# cycles, so the divided clocks rise with clk_root through the same cells.
+set half_root [get_pins {u_clkgen.u_half_gate.u_icg/GCLK}]
 create_generated_clock -name clk_half -source [get_ports clk_root] -master_clock clk_root \
-  -divide_by 2 $half_root
+  -edges {1 2 5} $half_root
 set_clock_uncertainty -setup 53 [get_clocks clk_half]
 set_clock_uncertainty -hold 8 [get_clocks clk_half]
 
-# Define clk_qtr on its mux output for the same reason as clk_half.
-set qtr_root [get_pins {u_clkgen.u_qtr_mux.u_mux/Y}]
+set qtr_root [get_pins {u_clkgen.u_qtr_gate.u_icg/GCLK}]
 create_generated_clock -name clk_qtr -source [get_ports clk_root] -master_clock clk_root \
-  -divide_by 4 $qtr_root
+  -edges {1 2 9} $qtr_root
 set_clock_uncertainty -setup 107 [get_clocks clk_qtr]
 set_clock_uncertainty -hold 8 [get_clocks clk_qtr]
 

@@ -1,7 +1,7 @@
 # Palomar-FEXT scan shift mode
 
-# Hold the test controls high: every clock mux selects scan_clk, the dividers
-# are bypassed, and every scan flop takes its scan input.
+# Hold the test controls high: every clock mux selects scan_clk, every clock
+# gate is held open, and every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 

@@ -7,7 +7,9 @@ requirements and the plan. They worked concrete cases through it and reported
 the faults they could show (DR rows). A second reading of the plan gave five
 more cases (SR rows). The CH rows are later changes to the architecture,
 each with the case in the earlier plan that it answers, and the VF rows are
-faults that verification of the RTL found. Every row gives the fix now in
+faults that verification of the RTL found. The CL rows come from a review of
+the gated clock legs (CH-6) by a reviewer who had only the requirements and
+the plan, before the change was laid out. Every row gives the fix now in
 the design plan and the test or run that covers it.
 
 The testbench has six runs: workload, converge, resets, regs, framing and
@@ -278,8 +280,20 @@ or run is not written or has not run yet.
      - The divider runs for the first 8 root edges of a reset, so the half
        and qtr domains see their resets, and then stops in state 0 until the
        release. A shift register counts the 8 edges and settles from an
-       unknown power-up state.
+       unknown power-up state. Since CH-6 the stopped counter closes all
+       three tree gates.
      - Every run in the four-state simulator, from power-up (passes)
+   * - CH-6
+     - The half and qtr trees hung on divider flops and muxes, whose delay
+       scaled less than the tree buffers. Balanced 35 ps ahead at the slow
+       corner, clk_root and clk_half drifted 102.9 ps apart at the fast
+       corner (run R6), against the 80 ps limit.
+     - Serious
+     - Three like clock gates on the root mux output start the root, half
+       and qtr trees, and the counter drives their enables. The trees are
+       balanced to one target with no lead.
+     - Clock check at the slow and fast corners in both modes (figures in
+       the runs' records). Gate assertions in every run (pass).
    * - CH-5
      - Multicycle exceptions on the crossings among the three synchronous
        clocks each needed an enable assertion and left paths relaxed.
@@ -333,7 +347,9 @@ or run is not written or has not run yet.
        reset, since the divider is clocked at the root mux, about 480 ps
        ahead of the registers, and took its reset from the whole reset tree.
      - Serious
-     - The divider takes a local registered copy of the root reset.
+     - The divider takes a local registered copy of the root reset. Since
+       CH-6 the counter has a reset synchronizer of its own on the root mux
+       output, and the local copy follows it.
      - Sign-off's electrical check on run R6 (passes, 13 of 13)
    * - VF-6
      - Insertion is about 560 ps on all three related clocks against 350
@@ -346,3 +362,122 @@ or run is not written or has not run yet.
        balanced 35 ps ahead (run R6).
      - Clock check on run R6: 326.6, 366.4 and 360.5 ps at the slow corner
        (passes)
+   * - CL-1
+     - Capture was not in the modes table, and neither mode timed it.
+     - Serious
+     - Capture (``scan_mode`` 1, ``scan_en`` 0) is added to the modes. Its
+       paths run on scan_clk, and the flow repairs hold in shift with
+       ``scan_en`` free, which includes them. Sign-off has no capture mode
+       of its own, and this stays open.
+     - Scan run, the block run from scan_clk against the model (passes)
+   * - CL-2
+     - After ``rst_n`` the gates open at any phase to the DSP's clock.
+     - Minor
+     - None needed. The DSP pulses ``clk_sync`` after every reset before
+       its first block, as the interface specification states.
+     - Resets run, blocks after each reset (passes)
+   * - CL-3
+     - At power-up the reset edge counter may read full at once, so the
+       gates close before any domain has had an edge, and the line outputs
+       are unknown during that reset.
+     - Minor
+     - Stated in the plan and the interface specification. Every domain is
+       reset at its first two edges after the release.
+     - A two-state run with the counter preset full (planned)
+   * - CL-4
+     - A gate enable that follows the asynchronous ``rst_src`` could change
+       near a source edge and cut a pulse.
+     - Serious
+     - Only ``reset_q`` samples ``rst_src``. The enables are functions of
+       source flops only. The counter loads 0 and clears its target while
+       stopped.
+     - Gate assertions in every run, resets run with ``rst_n`` swept over
+       46 offsets (passes)
+   * - CL-5
+     - The skew between the trees at the fast corner is a prediction.
+     - Serious
+     - Measured by the clock check at both corners in both modes.
+     - Clock check on the closing run
+   * - CL-6
+     - The constraints must define the divided clocks on the gates and drop
+       the divider's.
+     - Serious
+     - clk_half and clk_qtr are generated on the half and qtr gate outputs
+       with edges 1, 2, 5 and 1, 2, 9. Shift defines scan_clk alone, since
+       every gate passes it.
+     - Flow checks for unclocked registers and unconstrained endpoints in
+       CI (pass)
+   * - CL-7
+     - The high phase of clk_half and clk_qtr is now one root high phase
+       (444 ps).
+     - Minor
+     - None needed, because every register of those clocks is triggered on
+       the rising edge. Minimum pulse width is reported with the final
+       timing.
+     - Final timing report at both corners
+   * - CL-8
+     - The minimum ``rst_n`` length was stated in clk_qtr periods, which
+       stop during reset.
+     - Minor
+     - Stated as 32 clk_root cycles and 3 clk_reg cycles, with the release
+       order of the three domains.
+     - Four-state check at the minimum length (passes), resets run (passes)
+   * - CL-9
+     - A realignment stretches clk_half periods, while the sequencer counts
+       root cycles.
+     - Minor
+     - None needed. The DSP pulses ``clk_sync`` only while the line is
+       idle, as the interface specification states. A pulse of several
+       cycles aligns to its last cycle.
+     - Sync run, pulses in every counter state (passes). Pulses of several
+       cycles (planned)
+   * - CL-10
+     - The gated clocks need assertions of their own.
+     - Minor
+     - Assertions that every qtr edge is a half edge, every half edge a
+       root edge, and no divided period is short.
+     - Every run (pass)
+   * - CL-11
+     - The four-state check did not look at the resets, the phases or the
+       gates.
+     - Minor
+     - It now also requires known resets, phases and gate outputs after the
+       release, and closed gates from root edge 9 of the reset.
+     - Four-state check (21 of 21 pass)
+   * - CL-12
+     - The shift simulation must pass scan_clk through all three gates from
+       an unknown counter state.
+     - Minor
+     - None needed. The gates' test enable is ``scan_mode``.
+     - Scan shift check on the closing netlist
+   * - CL-13
+     - The crossing report must list the gate enable checks and every pair
+       of trees in both modes.
+     - Minor
+     - The crossing report lists every pair of the three clocks at both
+       corners in both modes.
+     - Crossing report on the closing run
+   * - CL-14
+     - The derate now applies to both whole legs of every crossing, which
+       costs hold margin on the crossbar.
+     - Minor
+     - None needed. Hold is repaired with a margin at both corners.
+     - Sign-off slack check at both corners
+   * - CL-15
+     - A buffer between the root mux and a gate would break the like legs.
+     - Minor
+     - The flow hangs the three gates and the counter's registers straight
+       on the root mux output after the tree is built.
+     - Tree stage log of each run
+   * - CL-16
+     - The counter and the enables are not tested by scan, and the root mux
+       can glitch when ``scan_mode`` changes.
+     - Minor
+     - Both are stated in the plan. ``rst_n`` must be pulsed after the
+       block leaves scan.
+     - None (by design)
+   * - CL-17
+     - Text about the divider and its lead was stale in several sections.
+     - Minor
+     - Rewritten.
+     - This review

@@ -453,7 +453,9 @@ in reset.
 The line outputs are cleared at the first clk_qtr edge of the reset, before
 the divided clocks stop. ``line_est`` and ``line_est_valid`` are therefore 0
 from at most 8 clk_root cycles after ``rst_n`` falls until the first
-estimates of a new block. Line inputs are ignored until 16 clk_root cycles
+estimates of a new block. At power-up the clocks may stop at once, and the
+line outputs are then unknown until the first clk_qtr edge after ``rst_n``
+rises. Line inputs are ignored until 16 clk_root cycles
 after ``rst_n`` rises.
 
 .. list-table:: First access after each reset

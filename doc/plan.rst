@@ -94,7 +94,8 @@ jobs) and is written one frame later.
      - ``ph_half`` and ``ph_qtr`` from toggle flops in the slow domains
    * - ``fext_clkgen``, ``fext_rstgen``
      - all
-     - Clock muxes, divider, ``clk_sync`` alignment, reset synchronizers
+     - Clock muxes, clock gates and their counter, ``clk_sync`` alignment,
+       reset synchronizers
 
 Macros, clock gates, clock muxes and synchronizers are used only through the
 wrappers ``fext_sram_32x46``, ``fext_rf_32x46``, ``fext_rf_64x64``,
@@ -749,33 +750,58 @@ Clocks, modes and resets
      - 0.3 ns, 8 ps
      - every scan flop in shift
 
-Divider and muxes
------------------
+Clock legs
+----------
 
-``fext_clkgen`` selects ``root_clk = scan_mode ? scan_clk : clk_root`` and
-divides it with one 2-bit counter. clk_half and clk_qtr come from output muxes
-that select ``root_clk`` when ``scan_mode`` is 1, so the divider is bypassed in
-shift. The bypass leg of each mux carries a delay equal to the divider flop's
-clock-to-output, so the trees keep the same balance in both modes. clk_reg has
-its own mux to scan_clk. The generated clocks are defined on the mux outputs,
-never on a divider flop, and every divided rising edge coincides with a root
-rising edge.
+``fext_clkgen`` selects ``src_clk = scan_mode ? scan_clk : clk_root`` in one
+mux. Three clock gates of the same kind, ``u_root_gate``, ``u_half_gate`` and
+``u_qtr_gate``, take ``src_clk`` and start the root, half and qtr trees. Each
+is the kit's ICG behind ``fext_clock_gate``, with ``scan_mode`` on its test
+enable, so in shift all three pass scan_clk. clk_reg has its own mux to
+scan_clk.
 
-The counter keeps running for the first 8 root edges of ``rst_root``, so the
-half and qtr domains see their resets asserted at two or more of their own
-edges. It then stops in state 0, with clk_half and clk_qtr low, until
-``rst_root`` is released, and starts from that known state. The 8 edges are
-counted in a shift register, because a shift register also settles from an
-unknown power-up state. A four-state simulation therefore starts clean.
+A 2-bit down counter on ``src_clk`` drives the enables. The half gate is
+enabled in every cycle that ends with the counter's bit 0 rising, and the qtr
+gate in every cycle that ends with the counter stepping from 0 to 3. The root
+gate is enabled unless the counter is stopped. clk_half is then a pulse of
+one root high phase at every second root edge, and clk_qtr at every fourth,
+and every divided rising edge is a root rising edge that has passed the same
+mux, the same gate cell and a tree of the same buffers. The three legs
+therefore track across corners, and the trees are balanced to one insertion
+target with no lead between them. The generated clocks are defined on the
+half and qtr gates' outputs with edges 1, 2 and 5 and edges 1, 2 and 9 of
+clk_root.
 
-``clk_sync`` is registered on ``root_clk``. When it is sampled high at root edge
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable (sampled while ``src_clk`` is low)
+   * - ``u_root_gate``
+     - counter running
+   * - ``u_half_gate``
+     - counter running and bit 0 is 0
+   * - ``u_qtr_gate``
+     - counter running and the count is 0
+
+The counter, its realignment target, the reset edge counter, the clk_sync
+register and the counter's own reset synchronizer sit on ``src_clk`` ahead
+of the gates. The counter keeps running for the first 8 ``src_clk`` edges
+of a reset, so every domain sees its reset asserted at one or more of its
+own edges. It then stops in state 0 and closes all three gates until the
+reset is released, and starts from that known state with all three gates
+opening on the same edge. The 8 edges are counted in a shift register,
+because a shift register also settles from an unknown power-up state. A
+four-state simulation therefore starts clean.
+
+``clk_sync`` is registered on ``src_clk``. When it is sampled high at root edge
 k, clk_qtr rises at edges k+8, k+12, k+16 and so on, and clk_half at k+8,
 k+10 and so on, until the next pulse. The counter is held only in the state
-after a clk_half rising edge, so a realignment stretches phases by at most 3
+after a clk_half rising edge, so a realignment lengthens periods by at most 3
 root cycles in all and never shortens one. A pulse that agrees with the
-current phase changes nothing. A pulse while ``rst_root`` is asserted is
-ignored, and so a pulse sampled within 3 root edges after ``rst_n`` rises may
-be ignored, because the root reset synchronizer may still hold the
+current phase changes nothing. A pulse while the counter's reset is asserted
+is ignored, and so a pulse sampled within 2 root edges after ``rst_n`` rises
+may be ignored, because the counter's reset synchronizer may still hold the
 ``clk_sync`` register. The testbench pulses 4 or more root edges after the
 release.
 
@@ -812,11 +838,22 @@ Modes
      - 0
      - 0
      - clk_root, clk_half, clk_qtr, clk_reg
+   * - capture
+     - 1
+     - 0
+     - scan_clk on every tree through the three gates held open, ``rst_n`` and
+       ``rst_reg_n`` held high
    * - shift
      - 1
      - 1
-     - scan_clk on every tree, dividers bypassed, ``rst_n`` and
+     - scan_clk on every tree through the three gates held open, ``rst_n`` and
        ``rst_reg_n`` held high
+
+Sign-off times func and shift. Capture runs the functional paths on
+scan_clk, and the flow repairs hold in shift with ``scan_en`` left free, so
+the capture paths are repaired with the shift paths. The root mux is not
+glitch-free when ``scan_mode`` changes, so ``rst_n`` must be pulsed after
+the block leaves scan.
 
 Resets
 ------
@@ -825,10 +862,16 @@ Resets
 domain has a 2-stage synchronizer that asserts asynchronously and releases on
 its own clock, giving the active-high synchronous resets ``rst_root``,
 ``rst_half`` and ``rst_qtr``. Every functional flop is reset synchronously,
-because the kit's scan flops have no reset pin. The half and qtr domains see
-their resets at two or more of their own edges while the divider runs on at
-the start of the reset, and again at the first edge after the divider
-restarts, since their synchronizers release on their second edge.
+because the kit's scan flops have no reset pin. A fourth synchronizer on
+``src_clk`` gives ``rst_src`` to the counter, because the other three lie
+behind the gates that the counter closes. Once ``rst_src`` is released the
+three gates open on the next root edge, and each domain sees its reset at
+its first two edges, since its synchronizer releases on its second edge.
+After ``rst_n`` rises, the gates open on root edge 4, and the root domain
+runs from edge 6, the half domain from edge 8 and the qtr domain from edge
+12. At power-up the reset edge counter may read full at once, so the gates
+can close before any domain has had an edge. The domains are then reset
+only after the release, and the line outputs are unknown until then.
 ``rst_reg_n`` resets the clk_reg domain alone through its own synchronizer
 (``rst_reg``). ``fext_rstgen`` also gives ``root_in_reset`` to the clk_reg
 domain. It is set asynchronously when ``rst_n`` falls and released 2 clk_reg
@@ -847,9 +890,9 @@ holds ``rst_n`` and ``rst_reg_n`` high while it shifts.
      - Minimum length
      - Reason
    * - ``rst_n``
-     - 8 clk_qtr periods (32 clk_root cycles) and 3 clk_reg cycles
-     - Covers the root synchronizer, the 8 root edges before the divider
-       stops and the stop itself, and keeps ``root_in_reset`` high across a
+     - 32 clk_root cycles and 3 clk_reg cycles
+     - Covers the 8 root edges before the counter stops and the stop
+       itself, and keeps ``root_in_reset`` high across a
        whole capture and check of the register side. At the nominal clocks
        the clk_reg term, 60 ns, is the longer.
    * - ``rst_reg_n``
@@ -894,16 +937,18 @@ Unscanned flops
 
    * - Flops
      - Reason
-   * - Every flop in ``fext_clkgen``: the divider counter, its realignment
-       target, the reset edge counter and the ``clk_sync`` register
-     - They make the clocks. In shift the divided clocks are bypassed, and
+   * - Every flop in ``fext_clkgen``: the counter, its realignment target,
+       the reset edge counter and the ``clk_sync`` register
+     - They make the clock enables. In shift the gates are held open, and
        scanning them would put clock generation on the chains.
    * - Reset synchronizers in ``fext_rstgen``, including ``root_in_reset``
      - They assert asynchronously, and the kit's scan flop has no set or reset
        pin. They are the only flops with an asynchronous reset.
 
-The clock muxes and clock gates hold no flops. Every other flop, including the
-data synchronizers and the phase toggle flops, is a scan flop.
+The clock muxes hold no flops, and the clock gates hold only their latches,
+which are not scanned. Every other flop, including the data synchronizers
+and the phase toggle flops, is a scan flop. The counter and the gate enables
+are therefore not tested by scan.
 
 Size
 ====
@@ -1123,7 +1168,7 @@ the three.
      - Constraint
    * - Line ports
      - Pin timing against clk_qtr at the boundary, input and output delay of
-       2.31 ns at most and 0 at least, divider and tree latency counted. This
+       2.31 ns at most and 0 at least, gate and tree latency counted. This
        leaves 1.24 ns per cycle, less the 107 ps uncertainty, OCV and the tree
        latency, for the input and output flops and wire.
    * - Register ports
@@ -1137,16 +1182,18 @@ the three.
 
 Slow-corner setup is closed with scan flops, clock gates, 5% OCV and the
 uncertainties above. RVT and LVT are the base flavours. SLVT is kept for the
-clock paths: the tree buffers, the divider flops, the clock-mux cells and
-their inverters and the clock gates are SLVT, which keeps insertion within
+clock paths: the tree buffers, the clock-mux cells and the clock gates are
+SLVT, which keeps insertion within
 350 ps on clk_root and 420 ps on clk_half and clk_qtr. Repair never picks
 SLVT, so its share stays far below the 28% limit (0.4% in run R6).
 
-The root tree is balanced 35 ps ahead of the half and qtr trees at the slow
-corner, because the divided clocks carry the divider's own delay. The divider
-delay scales less than the trees from the slow to the fast corner, so the gap
-between clk_root and clk_half widens there (102.9 ps in run R6, against the
-80 ps target).
+The three trees start from like gates side by side at the core centre and
+are built of the same buffers, so they are balanced to one target with no
+lead. No buffer stands between the root mux and the three gates. The trees
+still differ in size and depth, so the clock check measures insertion, skew
+and launch and capture skew at the slow and the fast corner in both modes.
+Clock-path pessimism is removed only up to the root mux, so the derate
+applies to both whole legs of every path among the three clocks.
 
 Scan
 ====
@@ -1158,6 +1205,6 @@ depends on the chain's length. Chains are stitched by location after a first
 global placement, grouped by clock tree (1,356 to 1,817 flops each). A chain stays on one clock
 tree where it can, and has a lockup latch where it passes from one tree to
 another. In shift every tree is driven by scan_clk and every clock gate is
-held open by ``scan_en``. The chain lengths come from the first stitched
+held open by its test enable. The chain lengths come from the first stitched
 netlist (to be measured). The project's shift simulation runs through every
 chain.

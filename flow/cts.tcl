@@ -6,13 +6,23 @@ set block [ord::get_db_block]
 set_routing_layers -signal $cfg(route_min_layer)-$cfg(max_layer) -clock $cfg(clock_layers)
 set_wire_rc -clock -layer $cfg(clock_wire_layer)
 
+# Registers clocked ahead of the tree gates, which the tree reports leave out
+proc is_source_register {pin} {
+  global cfg
+  foreach pattern $cfg(source_registers) {
+    if {[string match $pattern [get_full_name $pin]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Spread of the clock arrivals at the registers of each clock, at the slow corner
-# The divider flops are clocked at the root on purpose and are left out.
 proc report_arrivals {title} {
   set arrivals [dict create]
   set latest [dict create]
   foreach pin [all_registers -clock_pins] {
-    if {[string match u_clkgen.divider* [get_full_name $pin]]} {
+    if {[is_source_register $pin]} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
@@ -98,9 +108,9 @@ foreach cell [get_cells $cfg(centre_clock_gates)] {
 }
 detailed_placement
 
-# Swap the divider, the clock muxes and the clock gates to their SLVT masters
-# The cells ahead of the half and qtr trees add to their insertion delay, and the tree
-# builder balances against the delays it sees, so this comes before the tree.
+# Swap the clock muxes and the clock gates to their SLVT masters
+# The cells ahead of the trees add to their insertion delay, and the tree builder
+# balances against the delays it sees, so this comes before the tree.
 set db [ord::get_db]
 set fast_cells {}
 foreach {pattern master} $cfg(fast_clock_cells) {
@@ -109,22 +119,6 @@ foreach {pattern master} $cfg(fast_clock_cells) {
   }
 }
 
-# Add the inverters between the divider and the half and qtr muxes
-foreach cell [get_cells u_clkgen.divider*] {
-  set output [[$block findInst [get_name $cell]] findITerm QN]
-  foreach pin [[$output getNet] getITerms] {
-    set load [$pin getInst]
-    if {![$pin isInputSignal] || ![string match INV* [[$load getMaster] getName]]} {
-      continue
-    }
-    foreach next [[[$load findITerm Y] getNet] getITerms] {
-      if {[string match u_clkgen.u_*_mux.u_mux [[$next getInst] getName]]} {
-        lappend fast_cells [list [$load getName] $cfg(divider_inverter)]
-        break
-      }
-    }
-  }
-}
 # Swap the masters
 # A fixed cell that grows is freed, so that legalizing can move it off its neighbours.
 foreach entry $fast_cells {
@@ -215,32 +209,56 @@ foreach entry $macro_clocks {
 }
 set_dont_use [concat $cfg(clock_root_buffer) $cfg(clock_buffers)]
 
-# Clock the divider and the bypass delays straight from the root mux
-# The tree builder takes the divider for a register and hangs it on a leaf of the root
-# tree, which puts the whole depth of the root tree in front of the half and qtr trees.
+# Clock the three tree gates and the registers of their enables straight from the root mux
+# The tree builder buffers the mux output like any clock net and hangs the gates on its
+# leaves, which would put unlike delays in front of the three trees. Buffers left without
+# loads are removed level by level.
 set root_net [[[$block findInst u_clkgen.u_root_mux.u_mux] findITerm Y] getNet]
-set divider_cells [get_cells {u_clkgen.divider* u_clkgen.u_half_delay.* u_clkgen.u_qtr_delay.*}]
-unset_dont_touch $divider_cells
-set divider_pins {}
-foreach cell $divider_cells {
+set source_cells [get_cells [concat $cfg(tree_gates) $cfg(source_registers)]]
+unset_dont_touch $source_cells
+set source_pins {}
+foreach cell $source_cells {
   foreach pin [[$block findInst [get_name $cell]] getITerms] {
-    if {[$pin isInputSignal] && [[$pin getMTerm] getName] in {CLK A}} {
-      lappend divider_pins $pin
+    if {[$pin isInputSignal] && [[$pin getMTerm] getName] eq "CLK"} {
+      lappend source_pins $pin
     }
   }
 }
-foreach pin $divider_pins {
+set emptied {}
+foreach pin $source_pins {
   set old [$pin getNet]
+  if {$old eq $root_net} {
+    continue
+  }
   $pin disconnect
   $pin connect $root_net
-  set driver [$old getFirstOutput]
-  if {$driver ne "NULL" && [llength [$old getITerms]] == 1} {
-    odb::dbInst_destroy [$driver getInst]
-    odb::dbNet_destroy $old
+  lappend emptied [$old getName]
+}
+while {[llength $emptied] > 0} {
+  set emptied [lsort -unique $emptied]
+  set name [lindex $emptied 0]
+  set emptied [lrange $emptied 1 end]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getITerms]] > 1} {
+    continue
+  }
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set input [[$buffer findITerm A] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  if {$input ne "NULL" && $input ne $root_net} {
+    lappend emptied [$input getName]
   }
 }
-set_dont_touch $divider_cells
-puts "Divider and bypass pins on the root mux output: [llength $divider_pins]"
+set_dont_touch $source_cells
+puts "Tree gates and enable registers on the root mux output: [llength $source_pins] pins, [llength [$root_net getITerms]] on the net"
 
 # Read the constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1
@@ -252,12 +270,11 @@ estimate_parasitics -placement
 report_arrivals "after the tree"
 
 # Delay the earlier trees at their roots until the three clocks arrive together
-# The root tree is held a set lead ahead of the others (cfg balance_lead).
 proc mean_arrival {clock} {
   set total 0.0
   set count 0
   foreach pin [all_registers -clock_pins] {
-    if {[string match u_clkgen.divider* [get_full_name $pin]]} {
+    if {[is_source_register $pin]} {
       continue
     }
     set names {}
@@ -273,17 +290,21 @@ proc mean_arrival {clock} {
 }
 
 proc delay_tree {source clock target} {
-  global cfg block divider_pins
+  global cfg block source_pins
   set added {}
   for {set step 0} {$step < $cfg(balance_steps)} {incr step} {
     set mean [mean_arrival $clock]
     if {$mean >= $target - $cfg(balance_tolerance)} {
       break
     }
-    set net [[[$block findInst $source] findITerm Y] getNet]
+    foreach pin [[$block findInst $source] getITerms] {
+      if {[$pin isOutputSignal]} {
+        set net [$pin getNet]
+      }
+    }
     set loads {}
     foreach pin [$net getITerms] {
-      if {[$pin isInputSignal] && [lsearch -exact $divider_pins $pin] < 0} {
+      if {[$pin isInputSignal] && [lsearch -exact $source_pins $pin] < 0} {
         lappend loads [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
       }
     }
@@ -299,16 +320,15 @@ proc delay_tree {source clock target} {
 }
 
 # In shift every tree runs on scan_clk, so the clk_reg tree is brought to the same arrival too.
-set mux_cells [get_cells {u_clkgen.u_root_mux.u_mux u_clkgen.u_half_mux.u_mux u_clkgen.u_qtr_mux.u_mux u_clkgen.u_reg_mux.u_mux}]
-unset_dont_touch $mux_cells
+set tree_roots [get_cells [concat $cfg(tree_gates) u_clkgen.u_reg_mux.u_mux]]
+unset_dont_touch $tree_roots
 set target [tcl::mathfunc::max [mean_arrival clk_root] [mean_arrival clk_half] [mean_arrival clk_qtr]]
 puts [format "Balancing the related trees to a mean arrival of %.1f ps" $target]
-foreach {source clock} {u_clkgen.u_root_mux.u_mux clk_root u_clkgen.u_half_mux.u_mux clk_half
-  u_clkgen.u_qtr_mux.u_mux clk_qtr u_clkgen.u_reg_mux.u_mux clk_reg} {
-  set lead [expr {[dict exists $cfg(balance_lead) $clock] ? [dict get $cfg(balance_lead) $clock] : 0}]
-  delay_tree $source $clock [expr {$target - $lead}]
+foreach {source clock} {u_clkgen.u_root_gate.u_icg clk_root u_clkgen.u_half_gate.u_icg clk_half
+  u_clkgen.u_qtr_gate.u_icg clk_qtr u_clkgen.u_reg_mux.u_mux clk_reg} {
+  delay_tree $source $clock $target
 }
-set_dont_touch $mux_cells
+set_dont_touch $tree_roots
 estimate_parasitics -placement
 report_arrivals "after balancing"
 report_clock_skew -digits 1
@@ -335,6 +355,7 @@ report_tns -digits 1
 # Switching the mode drops the functional constraints, so this comes last.
 set_mode shift
 read_sdc $::env(FLOW_SHIFT_SDC)
+free_test_enables
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "Shift mode before repair"

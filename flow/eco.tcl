@@ -41,6 +41,7 @@ repair_timing -hold -hold_margin $cfg(eco_hold_margin)
 # Switching the mode drops the functional constraints, so this comes last.
 set_mode shift
 read_sdc $::env(FLOW_SHIFT_SDC)
+free_test_enables
 set_propagated_clock [all_clocks]
 foreach {corner file} $parasitics {
   read_spef -corner $corner $file

@@ -19,12 +19,18 @@ set cfg(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx3* DFFL* DHL* D
 # The RTL places kit cells only inside the clock gate, clock mux and clock delay wrappers,
 # so synthesis keeps every placed kit cell, and layout keeps them by instance name.
 set cfg(keep_cells) {*_ASAP7_75t_*}
-set cfg(clock_cells) {*.u_icg *.u_mux *.u_sel_inv *.u_delay}
+set cfg(clock_cells) {*.u_icg *.u_mux *.u_sel_inv}
 # The root, half and qtr trees start from these cells, which stand together at the core centre.
-set cfg(tree_sources) {u_clkgen.u_root_mux.* u_clkgen.u_half_mux.* u_clkgen.u_qtr_mux.*
-  u_clkgen.u_half_delay.* u_clkgen.u_qtr_delay.* u_clkgen.divider*}
+set cfg(tree_sources) {u_clkgen.u_root_mux.* u_clkgen.u_root_gate.* u_clkgen.u_half_gate.*
+  u_clkgen.u_qtr_gate.* u_clkgen.divider*}
+# The three tree gates, and the registers that make their enables on the root mux output
+set cfg(tree_gates) {u_clkgen.u_root_gate.u_icg u_clkgen.u_half_gate.u_icg u_clkgen.u_qtr_gate.u_icg}
+set cfg(source_registers) {u_clkgen.* u_rstgen.src_sync*}
 
 # Floorplan
+# The outline is fixed. It comes from the cell area of the netlist that was frozen for
+# layout (run R6) at 53% starting utilization, so later netlists keep the same die.
+set cfg(planned_cell_area) 24038.9
 set cfg(utilization) 0.53
 set cfg(aspect) 1.6
 set cfg(core_margin) 2.0
@@ -74,22 +80,17 @@ set cfg(clock_wire_layer) M5
 set cfg(clock_layers) M4-M7
 set cfg(clock_root_buffer) BUFx12f_ASAP7_75t_SL
 set cfg(clock_buffers) {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-# The cells in front of the half and qtr trees, and the clock gates, are swapped to SLVT
-# before the tree is built: instance pattern, then the new master.
+# The clock muxes and the clock gates are swapped to SLVT before the tree is built:
+# instance pattern, then the new master.
 set cfg(fast_clock_cells) {
-  u_clkgen.divider*   DFFHQNx2_ASAP7_75t_SL
   u_clkgen.u_*_mux.u_mux AO22x2_ASAP7_75t_SL
   *.u_icg             ICGx2_ASAP7_75t_SL
 }
-set cfg(divider_inverter) INVx3_ASAP7_75t_SL
-# The clock gates go to the middle of their registers before the tree is built.
-set cfg(centre_clock_gates) {*.u_icg}
+# The bank and engine clock gates go to the middle of their registers before the tree is built.
+set cfg(centre_clock_gates) {u_bank*.u_cg.u_icg u_fwd_cg.u_icg u_inv_cg.u_icg}
 set cfg(clock_max_skew) 60
 set cfg(memory_clock_buffer) BUFx12f_ASAP7_75t_SL
 set cfg(balance_buffer) BUFx4f_ASAP7_75t_L
-# The root tree is brought this far ahead of the half and qtr trees, whose divider
-# and mux delay the root tree has no counterpart for.
-set cfg(balance_lead) {clk_root 35}
 set cfg(balance_steps) 32
 set cfg(balance_tolerance) 10
 set cfg(macro_clock_pins) {clk rclk wclk}

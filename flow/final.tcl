@@ -9,6 +9,9 @@ source [file dirname [file normalize [info script]]]/setup.tcl
 set_routing_layers -signal $cfg(route_min_layer)-$cfg(max_layer) -clock $cfg(clock_layers)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+if {$mode eq "shift"} {
+  free_test_enables
+}
 # Check hold at the chain heads against the functional clock, as sign-off does
 if {$mode eq "func"} {
   set_input_delay -min 0 -clock $cfg(scan_in_clock) -add_delay [get_ports {scan_in[*]}]
@@ -26,11 +29,18 @@ if {$mode eq "func"} {
 }
 
 # Spread of the clock arrivals at the registers of each clock, at the slow corner
-# The divider flops are clocked at the root on purpose and are left out.
+# The registers that make the gate enables are clocked ahead of the trees and are left out.
 proc report_arrivals {title} {
+  global cfg
   set arrivals [dict create]
   foreach pin [all_registers -clock_pins] {
-    if {[string match u_clkgen.divider* [get_full_name $pin]]} {
+    set ahead 0
+    foreach pattern $cfg(source_registers) {
+      if {[string match $pattern [get_full_name $pin]]} {
+        set ahead 1
+      }
+    }
+    if {$ahead} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]

@@ -26,7 +26,7 @@ set cell_area [expr {$cell_area / $dbu / $dbu}]
 set macro_area [expr {$macro_area / $dbu / $dbu}]
 puts [format "Cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 
-# Size the core from the utilization, and the die as a rectangle taller than wide
+# Size the core from the utilization of the frozen netlist, and the die as a rectangle taller than wide
 # The core of width w has height h = aspect * (w + 2mx) - 2my, and w * h is the core area.
 # The inset is rounded up to the site width and row height, so that the rows start on it.
 set site_width 0.054
@@ -34,7 +34,7 @@ set row_height 0.27
 set margin_x [expr {ceil($cfg(core_margin) / $site_width - 1e-6) * $site_width}]
 set margin_y [expr {ceil($cfg(core_margin) / $row_height - 1e-6) * $row_height}]
 set aspect $cfg(aspect)
-set core_area [expr {($cell_area + $macro_area) / $cfg(utilization)}]
+set core_area [expr {($cfg(planned_cell_area) + $macro_area) / $cfg(utilization)}]
 set b [expr {2.0 * ($aspect * $margin_x - $margin_y)}]
 set core_width [expr {(-$b + sqrt($b * $b + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
@@ -42,6 +42,7 @@ set core_height [expr {round(($aspect * ($core_width + 2 * $margin_x) - 2 * $mar
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "Die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+puts [format "Starting utilization of this netlist: %.1f%%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
@@ -158,8 +159,8 @@ tapcell -distance $cfg(tap_distance) -tapcell_master $cfg(tap_cell) -endcap_mast
   -halo_width_x $cfg(row_halo) -halo_width_y $cfg(row_halo)
 
 # Place the tree sources at the core centre
-# The history stack fills the centre itself, so the clock muxes, bypass delays and divider
-# stand at its west edge, level with the channel between the two macros. The clk_root port
+# The history stack fills the centre itself, so the root mux, the three tree gates and the
+# counter stand at its west edge, level with the channel between the two macros. The clk_root port
 # lies on the west edge at the same height.
 proc free_site {width x_start y_target} {
   global occupied

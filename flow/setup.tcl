@@ -41,7 +41,15 @@ read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_dont_use $cfg(repair_dont_use)
 
-# Keep the clock gates, clock muxes and delay cells as synthesis left them
+# Free the test enables in shift
+# The timer passes no clock through a clock gate whose test enable is held at 1, and
+# would leave every register untimed. Only scan_clk is defined in shift, so the clock
+# muxes pass it without case analysis.
+proc free_test_enables {} {
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+}
+
+# Keep the clock gates and clock muxes as synthesis left them
 set clock_cells {}
 foreach pattern $cfg(clock_cells) {
   lappend clock_cells {*}[get_cells -quiet $pattern]

@@ -30,6 +30,8 @@ module fext
 );
 
   // clocks and resets
+  logic src_clk;
+  logic rst_src;
   logic root_clk;
   logic half_clk;
   logic qtr_clk;
@@ -48,8 +50,9 @@ module fext
     .clk_reg   (clk_reg),
     .scan_clk  (scan_clk),
     .scan_mode (scan_mode),
-    .rst_root  (rst_root),
+    .rst_src   (rst_src),
     .clk_sync  (clk_sync),
+    .src_clk   (src_clk),
     .root_clk  (root_clk),
     .half_clk  (half_clk),
     .qtr_clk   (qtr_clk),
@@ -59,10 +62,12 @@ module fext
   fext_rstgen u_rstgen (
     .rst_n         (rst_n),
     .rst_reg_n     (rst_reg_n),
+    .src_clk       (src_clk),
     .root_clk      (root_clk),
     .half_clk      (half_clk),
     .qtr_clk       (qtr_clk),
     .reg_clk       (reg_clk),
+    .rst_src       (rst_src),
     .rst_root      (rst_root),
     .rst_half      (rst_half),
     .rst_qtr       (rst_qtr),
@@ -555,11 +560,15 @@ module fext
   // check the phase enables
   // In func mode ph_half comes once per clk_half period, which a realignment
   // stretches to at most 5 root cycles, and ph_qtr at most once per clk_qtr
-  // period. Scan mode runs every domain on one clock and is left out.
+  // period. The root clock stops during a long reset, so a longer gap is
+  // allowed only within 8 root edges of a half reset. Scan mode runs every
+  // domain on one clock and is left out.
   phase_half_single : assert property (@(posedge root_clk) disable iff (rst_root || scan_mode)
     ph_half |=> !ph_half);
   phase_half_steady : assert property (@(posedge root_clk) disable iff (rst_root || scan_mode)
-    !(ph_half || $past(ph_half, 1) || $past(ph_half, 2) || $past(ph_half, 3) || $past(ph_half, 4)) |-> ($past(rst_half, 8) || $past(scan_mode, 8)));
+    !(ph_half || $past(ph_half, 1) || $past(ph_half, 2) || $past(ph_half, 3) || $past(ph_half, 4)) |->
+      (rst_half || $past(rst_half, 1) || $past(rst_half, 2) || $past(rst_half, 3) || $past(rst_half, 4) ||
+       $past(rst_half, 5) || $past(rst_half, 6) || $past(rst_half, 7) || $past(rst_half, 8) || $past(scan_mode, 8)));
   phase_qtr_single  : assert property (@(posedge root_clk) disable iff (rst_root || scan_mode)
     ph_qtr |-> !($past(ph_qtr, 1) || $past(ph_qtr, 2) || $past(ph_qtr, 3)));
 

@@ -4,30 +4,32 @@ module fext_clkgen (
   input  logic                clk_reg,
   input  logic                scan_clk,
   input  logic                scan_mode,
-  input  logic                rst_root,
+  input  logic                rst_src,
   input  logic                clk_sync,
+  output logic                src_clk,
   output logic                root_clk,
   output logic                half_clk,
   output logic                qtr_clk,
   output logic                reg_clk
 );
 
-  logic       sync_q;
   logic       reset_q;
+  logic       sync_q;
   logic [7:0] reset_age;
-  logic       divider_clear;
+  logic       stopped;
   logic [1:0] divider;
   logic [1:0] target;
   logic       stretch;
-  logic       half_bypass;
-  logic       qtr_bypass;
+  logic       root_en;
+  logic       half_en;
+  logic       qtr_en;
 
   // select the root and register sources
   fext_clock_mux u_root_mux (
     .clk0    (clk_root),
     .clk1    (scan_clk),
     .sel     (scan_mode),
-    .clk_out (root_clk)
+    .clk_out (src_clk)
   );
 
   fext_clock_mux u_reg_mux (
@@ -37,51 +39,50 @@ module fext_clkgen (
     .clk_out (reg_clk)
   );
 
+  // copy the counter's reset into one flop
+  // rst_src asserts asynchronously, so only this flop samples it, and the gate
+  // enables change only just after a source edge.
+  always_ff @(posedge src_clk) begin
+    reset_q <= rst_src;
+  end
+
   // register the sync pulse
-  always_ff @(posedge root_clk) begin
-    if (rst_root) begin
+  always_ff @(posedge src_clk) begin
+    if (reset_q) begin
       sync_q <= 1'b0;
     end else begin
       sync_q <= clk_sync;
     end
   end
 
-  // copy the root reset next to the divider
-  // The divider is clocked at the root mux, ahead of the register trees, so it
-  // takes the reset from this local copy rather than from the whole reset tree.
-  always_ff @(posedge root_clk) begin
-    reset_q <= rst_root;
-  end
-
-  // count root edges in reset
-  // The divider keeps running for the first 8 root edges of a reset, so the
-  // half and qtr domains see at least two edges with their reset asserted
-  // before their clocks stop. A shift register is used because it also
-  // settles from an unknown power-up state.
-  always_ff @(posedge root_clk) begin
-    if (!rst_root) begin
+  // count source edges in reset
+  // The counter keeps running for the first 8 edges of a reset, so every
+  // domain sees its reset asserted before the gates close. A shift register
+  // is used because it also settles from an unknown power-up state.
+  always_ff @(posedge src_clk) begin
+    if (!reset_q) begin
       reset_age <= '0;
     end else begin
       reset_age <= {reset_age[6:0], 1'b1};
     end
   end
 
-  assign divider_clear = reset_q && reset_age[7];
+  assign stopped = reset_q && reset_age[7];
 
-  // Down counter: bit 0 is clk_half, bit 1 is clk_qtr, and both rise on the
-  // 0 -> 3 step, so every clk_qtr rising edge is also a clk_half rising edge.
+  // Down counter: clk_half rises with bit 0 and clk_qtr on the 0 -> 3 step,
+  // so every clk_qtr rising edge is also a clk_half rising edge.
   //
-  // Realignment: target runs beside the divider and is set to 2 by a clk_sync
+  // Realignment: target runs beside the counter and is set to 2 by a clk_sync
   // pulse, so a pulse sampled at root edge k puts the clk_qtr rising edges on
-  // root edges k + 4j. While the divider differs from target it holds in state
-  // 3 or 1 (the states after a clk_half rising edge), which stretches the high
-  // phase of clk_half by one root cycle per hold and never shortens a phase.
-  // At most three holds are needed, so clk_qtr rises on edge k + 8 and every
-  // fourth root edge after it, from any divider state.
+  // root edges k + 4j. While the counter differs from target it holds in state
+  // 3 or 1 (the states after a clk_half rising edge), which lengthens a
+  // clk_half period by one root cycle per hold and never shortens one. At most
+  // three holds are needed, so clk_qtr rises on edge k + 8 and every fourth
+  // root edge after it, from any counter state.
   assign stretch = !reset_q && !sync_q && divider[0] && (divider != target);
 
-  always_ff @(posedge root_clk) begin
-    if (divider_clear) begin
+  always_ff @(posedge src_clk) begin
+    if (stopped) begin
       divider <= 2'd0;
       target  <= 2'd0;
     end else begin
@@ -96,29 +97,46 @@ module fext_clkgen (
     end
   end
 
-  // bypass the divider in shift mode
-  fext_clock_delay u_half_delay (
-    .clk_in  (root_clk),
-    .clk_out (half_bypass)
+  // enable each gate for the edge that its clock rises on
+  assign root_en = !stopped;
+  assign half_en = !stopped && !divider[0];
+  assign qtr_en  = !stopped && (divider == 2'd0);
+
+  // gate the three trees from the same source
+  // The three legs are built of the same cells, so their delays track across
+  // corners. In shift the test enable holds every gate open.
+  fext_clock_gate u_root_gate (
+    .clk     (src_clk),
+    .enable  (root_en),
+    .test_en (scan_mode),
+    .gclk    (root_clk)
   );
 
-  fext_clock_delay u_qtr_delay (
-    .clk_in  (root_clk),
-    .clk_out (qtr_bypass)
+  fext_clock_gate u_half_gate (
+    .clk     (src_clk),
+    .enable  (half_en),
+    .test_en (scan_mode),
+    .gclk    (half_clk)
   );
 
-  fext_clock_mux u_half_mux (
-    .clk0    (divider[0]),
-    .clk1    (half_bypass),
-    .sel     (scan_mode),
-    .clk_out (half_clk)
+  fext_clock_gate u_qtr_gate (
+    .clk     (src_clk),
+    .enable  (qtr_en),
+    .test_en (scan_mode),
+    .gclk    (qtr_clk)
   );
 
-  fext_clock_mux u_qtr_mux (
-    .clk0    (divider[1]),
-    .clk1    (qtr_bypass),
-    .sel     (scan_mode),
-    .clk_out (qtr_clk)
-  );
+  // check the gate enables
+  // Every qtr edge is a half edge and every half edge a root edge, and no
+  // divided period is shorter than nominal. Scan mode holds the gates open,
+  // and the counter is left out while its reset is asserted or unknown.
+  gate_qtr_on_half : assert property (@(posedge src_clk) disable iff (reset_q !== 1'b0 || scan_mode)
+    qtr_en |-> half_en);
+  gate_half_on_root : assert property (@(posedge src_clk) disable iff (reset_q !== 1'b0 || scan_mode)
+    half_en |-> root_en);
+  gate_half_period : assert property (@(posedge src_clk) disable iff (reset_q !== 1'b0 || scan_mode)
+    half_en |-> !$past(half_en));
+  gate_qtr_period : assert property (@(posedge src_clk) disable iff (reset_q !== 1'b0 || scan_mode)
+    qtr_en |-> !($past(qtr_en, 1) || $past(qtr_en, 2) || $past(qtr_en, 3)));
 
 endmodule

@@ -37,9 +37,10 @@ module fext_phase (
     end
   end
 
-  // The divider is held while rst_root is asserted, so the slow domains clear
-  // their toggles only after the root side is released. Hold the phases low
-  // until each slow reset is seen released to avoid phases from stale toggles.
+  // The slow domains may clear their toggles only after the root side is
+  // released, because their synchronizers release on their own later edges.
+  // Hold the phases low until each slow reset is seen released to avoid
+  // phases from stale toggles.
   always_ff @(posedge root_clk) begin
     if (rst_root) begin
       half_in_reset <= 1'b1;

@@ -2,10 +2,12 @@
 module fext_rstgen (
   input  logic                rst_n,
   input  logic                rst_reg_n,
+  input  logic                src_clk,
   input  logic                root_clk,
   input  logic                half_clk,
   input  logic                qtr_clk,
   input  logic                reg_clk,
+  output logic                rst_src,
   output logic                rst_root,
   output logic                rst_half,
   output logic                rst_qtr,
@@ -13,6 +15,7 @@ module fext_rstgen (
   output logic                root_in_reset
 );
 
+  logic [1:0] src_sync;
   logic [1:0] root_sync;
   logic [1:0] half_sync;
   logic [1:0] qtr_sync;
@@ -20,6 +23,16 @@ module fext_rstgen (
   logic [1:0] seen_sync;
 
   // These are the only flops with an asynchronous reset. They are not scanned.
+  // The clock gates' counter has a synchronizer of its own ahead of the gates,
+  // because the gates that it closes stop the other domains' synchronizers.
+  always_ff @(posedge src_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      src_sync <= 2'b00;
+    end else begin
+      src_sync <= {src_sync[0], 1'b1};
+    end
+  end
+
   always_ff @(posedge root_clk or negedge rst_n) begin
     if (!rst_n) begin
       root_sync <= 2'b00;
@@ -64,6 +77,7 @@ module fext_rstgen (
   // release each reset from its synchronizer
   // Shift mode needs no bypass because the tester holds both resets high
   // while it shifts, and the synchronizers then run on scan_clk.
+  assign rst_src       = !src_sync[1];
   assign rst_root      = !root_sync[1];
   assign rst_half      = !half_sync[1];
   assign rst_qtr       = !qtr_sync[1];

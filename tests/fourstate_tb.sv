@@ -56,7 +56,7 @@ module fourstate_tb;
   );
 
   // Signals that must be known after reset
-  localparam int SIGNALS = 11;
+  localparam int SIGNALS = 19;
   string        names [SIGNALS];
   int           unknown_cycles [SIGNALS];
   bit           checking;
@@ -75,7 +75,15 @@ module fourstate_tb;
       7: return $isunknown(dut.u_bank[0].u_cg.enable);
       8: return $isunknown(dut.u_bank[1].u_cg.enable);
       9: return $isunknown(dut.u_bank[2].u_cg.enable);
-      default: return $isunknown(dut.u_bank[3].u_cg.enable);
+      10: return $isunknown(dut.u_bank[3].u_cg.enable);
+      11: return $isunknown(dut.rst_root);
+      12: return $isunknown(dut.rst_half);
+      13: return $isunknown(dut.rst_qtr);
+      14: return $isunknown(dut.ph_half);
+      15: return $isunknown(dut.ph_qtr);
+      16: return $isunknown(dut.root_clk);
+      17: return $isunknown(dut.half_clk);
+      default: return $isunknown(dut.qtr_clk);
     endcase
   endfunction
 
@@ -126,7 +134,9 @@ module fourstate_tb;
 
     names = '{"line_est", "line_est_valid", "reg_ack", "reg_rdata", "scan_out",
               "u_fwd_cg enable", "u_inv_cg enable", "u_bank[0].u_cg enable",
-              "u_bank[1].u_cg enable", "u_bank[2].u_cg enable", "u_bank[3].u_cg enable"};
+              "u_bank[1].u_cg enable", "u_bank[2].u_cg enable", "u_bank[3].u_cg enable",
+              "rst_root", "rst_half", "rst_qtr", "ph_half", "ph_qtr",
+              "root clock", "half clock", "qtr clock"};
     foreach (unknown_cycles[i]) begin
       unknown_cycles[i] = 0;
     end
@@ -180,6 +190,20 @@ module fourstate_tb;
       begin
         #(rst_hold);
         rst_n = 1'b1;
+      end
+      begin
+        int closed;
+        // check that the three tree gates are closed from root edge 9 of the reset
+        if (!$test$plusargs("short_reset")) begin
+          repeat (10) @(negedge clk_root);
+          closed = 0;
+          repeat (8) begin
+            @(posedge clk_root);
+            #(ROOT_NS / 4.0);
+            closed += (dut.root_clk === 1'b0 && dut.half_clk === 1'b0 && dut.qtr_clk === 1'b0) ? 1 : 0;
+          end
+          record("tree gates closed in reset", closed == 8, $sformatf("closed at %0d of 8 root edges", closed));
+        end
       end
       begin
         #(reg_hold);
