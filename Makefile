@@ -29,7 +29,7 @@ ECO_DB := $(BUILD)/eco.odb
 GDS_MERGE = klayout -zz -r flow/gds.py
 GDS_VERSION := $(shell klayout -v 2>/dev/null)
 
-.PHONY: all synth floorplan gplace place picture ci-flow check-floorplan check-floorplan-cases cts route final gds eco signoff clean FORCE
+.PHONY: all synth floorplan gplace place picture ci-flow check-floorplan check-floorplan-cases cts route final gds eco signoff views check-views check-views-cases clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -173,6 +173,75 @@ ci-flow: $(GPLACE_DB) $(SHIFT_SDC)
 	@grep -E '^(check_setup|Constraint|CI checks)' $(BUILD)/ci_shift.out
 	@echo "Checking floorplan and scan of $(DESIGN)"
 	$(CHECK_FLOORPLAN)
+
+# Hand-off views for the top: abstract, timing models, netlists, parasitics, standalone constraints and pin order
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+VIEW_PARASITICS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+VIEW_LAYOUT := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_logic.v $(VIEWS)/$(DESIGN)_pins.csv
+VIEW_SDC := $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+# Largest gap, in ps, between a model's figure and the routed block's
+VIEW_MARGIN := 2.0
+
+views: $(FINAL_GDS) $(VIEW_LAYOUT) $(VIEW_MODELS) $(VIEW_PARASITICS) $(VIEW_SDC)
+
+$(BUILD)/views.key: $(FINAL_DB) $(FUNC_SDC) $(SHIFT_SDC) $(CFG) flow/views.tcl flow/views_timing.tcl FORCE
+	$(call content_key,$(filter-out FORCE,$^) $(BUILD)/final.spef,$(PNR_VERSION))
+
+$(VIEW_LAYOUT) &: $(BUILD)/views.key
+	@mkdir -p $(VIEWS)
+	@echo "Abstract, netlists and pin order of $(DESIGN)"
+	FLOW_VIEWS=$(VIEWS) $(LAYOUT) -log $(VIEWS)/views.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS)/views.log; exit 1; }
+
+# Each corner's model and clock arrivals, each in a session with that corner alone
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/arrivals_func_%.tcl $(VIEWS)/arrivals_shift_%.tcl: $(BUILD)/views.key
+	@mkdir -p $(VIEWS)
+	@echo "Timing model and clock arrivals of $(DESIGN) at $*"
+	FLOW_VIEWS=$(VIEWS) FLOW_CORNER=$* FLOW_MODE=model $(LAYOUT) -log $(VIEWS)/model_$*.log flow/views_timing.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS)/model_$*.log; exit 1; }
+	FLOW_VIEWS=$(VIEWS) FLOW_CORNER=$* FLOW_MODE=func $(LAYOUT) -log $(VIEWS)/func_$*.log flow/views_timing.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS)/func_$*.log; exit 1; }
+	FLOW_VIEWS=$(VIEWS) FLOW_CORNER=$* FLOW_MODE=shift FLOW_SDC=$(SHIFT_SDC) $(LAYOUT) -log $(VIEWS)/shift_$*.log flow/views_timing.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS)/shift_$*.log; exit 1; }
+
+# The kit has one set of extraction rules, so every corner gets the final parasitics.
+$(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/views.key
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/final.spef $@
+
+$(VIEWS)/$(DESIGN)_func.sdc: $(FUNC_SDC) flow/views_sdc.tcl $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/arrivals_func_$(corner).tcl)
+	tclsh flow/views_sdc.tcl $(FUNC_SDC) $@ $(filter %.tcl,$(filter $(VIEWS)/%,$^))
+
+$(VIEWS)/$(DESIGN)_shift.sdc: $(SHIFT_SDC) flow/views_sdc.tcl $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/arrivals_shift_$(corner).tcl)
+	tclsh flow/views_sdc.tcl $(SHIFT_SDC) $@ $(filter %.tcl,$(filter $(VIEWS)/%,$^))
+
+# Check the abstract and models against the routed block's port timing at each corner
+check_views = FLOW_VIEWS=$(1) FLOW_FIGURES=$(VIEWS)/check FLOW_CORNERS="$(VIEW_CORNERS)" FLOW_MARGIN=$(VIEW_MARGIN) \
+  $(LAYOUT) -log $(1)/check/check.log scripts/check_views.tcl > $(1)/check/check.out 2>&1
+
+$(VIEWS)/check/block_%.csv: $(BUILD)/views.key scripts/port_timing.tcl scripts/port_figures.tcl
+	@mkdir -p $(VIEWS)/check
+	@echo "Port timing of the routed $(DESIGN) at $*"
+	FLOW_CORNER=$* FLOW_FIGURES=$@ $(LAYOUT) -log $(VIEWS)/check/block_$*.log scripts/port_timing.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS)/check/block_$*.log; exit 1; }
+
+check-views: $(VIEW_LAYOUT) $(VIEW_MODELS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/check/block_$(corner).csv)
+	@echo "Checking the abstract and timing models of $(DESIGN)"
+	@$(call check_views,$(VIEWS)); status=$$?; \
+	  grep -E '^(FAIL|Abstract|SS|TT|FF|check_views)' $(VIEWS)/check/check.out | cut -c1-300; exit $$status
+
+# Each case edits the slow model into a bad one that the check must reject.
+VIEW_CASES := $(sort $(wildcard tests/cases/views_*.sed))
+
+check-views-cases: $(VIEW_LAYOUT) $(VIEW_MODELS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/check/block_$(corner).csv)
+	@for recipe in $(VIEW_CASES); do \
+	  name=$$(basename $$recipe .sed); \
+	  mkdir -p $(VIEWS)/$$name/check; \
+	  cp $(VIEW_LAYOUT) $(VIEW_MODELS) $(VIEWS)/$$name/; \
+	  sed -f $$recipe $(VIEWS)/$(DESIGN)_SS.lib > $(VIEWS)/$$name/$(DESIGN)_SS.lib; \
+	  if cmp -s $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$$name/$(DESIGN)_SS.lib; then echo "$$name: the recipe changed nothing"; exit 1; fi; \
+	  if $(call check_views,$(VIEWS)/$$name); then \
+	    echo "$$name: accepted, but must fail"; exit 1; \
+	  fi; \
+	  echo "$$name: rejected as it must be"; grep -E '^(FAIL|check_views)' $(VIEWS)/$$name/check/check.out | head -3; \
+	done
 
 clean:
 	rm -rf $(BUILD)

@@ -214,7 +214,7 @@ set_dont_use [concat $cfg(clock_root_buffer) $cfg(clock_buffers)]
 # leaves, which would put unlike delays in front of the three trees. Buffers left without
 # loads are removed level by level.
 set root_net [[[$block findInst u_clkgen.u_root_mux.u_mux] findITerm Y] getNet]
-set source_cells [get_cells [concat $cfg(tree_gates) $cfg(source_registers)]]
+set source_cells [lsort -unique [get_cells [concat $cfg(tree_gates) $cfg(source_registers)]]]
 unset_dont_touch $source_cells
 set source_pins {}
 foreach cell $source_cells {

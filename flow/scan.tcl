@@ -62,11 +62,13 @@ proc scan_replace_flops {} {
 }
 
 # Follow a clock pin back through buffers, inverters and gates to the root of its tree
+# The three tree gates start the root, half and qtr trees, so the walk stops there.
 proc scan_clock_root {iterm} {
+  global cfg
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || [lsearch -exact $cfg(tree_gates) [[$driver getInst] getName]] >= 0} {
       return [$net getName]
     }
     set cell [[$driver getInst] getMaster]

@@ -106,3 +106,20 @@ reason = "lockup latches, placed where a scan chain passes from one clock tree t
 what = "unread_input"
 names = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
 reason = "no register is wider than 12 bits, so writes ignore the top four data bits"
+
+# Hand-off views, committed and rebuilt by make views
+[[rebuilt]]
+committed = "views/fext.lef"
+built = "$layout/views/fext.lef"
+
+[[rebuilt]]
+committed = "views/fext_*.lib"
+built = "$layout/views/fext_*.lib"
+
+[[rebuilt]]
+committed = "views/fext_*.sdc"
+built = "$layout/views/fext_*.sdc"
+
+[[rebuilt]]
+committed = "views/fext_pins.csv"
+built = "$layout/views/fext_pins.csv"
