@@ -118,7 +118,8 @@ Ports
      - in
      - 1
      -
-     - 1 in shift mode, selects scan_clk on every tree
+     - 1 in shift and capture, selects scan_clk on every tree and holds the
+       three tree gates open
    * - ``scan_en``
      - in
      - 1
@@ -136,9 +137,12 @@ Ports
      - Chain outputs, tied to 0 in the RTL and connected when the chains are
        stitched
 
-The modes are func (``scan_mode`` 0, ``scan_en`` 0) and shift (``scan_mode``
-1, ``scan_en`` 1). The resets reach the flops through their synchronizers in
-both modes, so in shift mode you hold ``rst_n`` and ``rst_reg_n`` high.
+The modes are func (``scan_mode`` 0, ``scan_en`` 0), capture (``scan_mode``
+1, ``scan_en`` 0) and shift (``scan_mode`` 1, ``scan_en`` 1). The resets
+reach the flops through their synchronizers in every mode, so in capture and
+shift you hold ``rst_n`` and ``rst_reg_n`` high. Pulse ``rst_n`` after you
+leave scan, because the root clock mux is not glitch-free when ``scan_mode``
+changes.
 Everything below describes func mode.
 
 Clock alignment
@@ -153,7 +157,7 @@ and so on, until the next pulse. A realignment only stretches clk_half and
 clk_qtr phases, by at most 3 clk_root cycles in all, and never shortens one.
 A pulse that agrees with the current phase changes nothing.
 
-After ``rst_n`` the phase is whatever the divider's reset state gives. You
+After ``rst_n`` the phase is whatever the counter's reset state gives. You
 must pulse ``clk_sync`` once after each ``rst_n`` and before any traffic. A
 pulse sampled earlier than the 4th clk_root edge after ``rst_n`` rises may be
 ignored.

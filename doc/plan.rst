@@ -800,9 +800,9 @@ k+10 and so on, until the next pulse. The counter is held only in the state
 after a clk_half rising edge, so a realignment lengthens periods by at most 3
 root cycles in all and never shortens one. A pulse that agrees with the
 current phase changes nothing. A pulse while the counter's reset is asserted
-is ignored, and so a pulse sampled within 2 root edges after ``rst_n`` rises
-may be ignored, because the counter's reset synchronizer may still hold the
-``clk_sync`` register. The testbench pulses 4 or more root edges after the
+is ignored, and so a pulse sampled within 3 root edges after ``rst_n`` rises
+may be ignored, because the counter's reset may still hold the ``clk_sync``
+register. The testbench pulses 4 or more root edges after the
 release.
 
 Phase enables

@@ -30,7 +30,7 @@ set cfg(source_registers) {u_clkgen.* u_rstgen.src_sync*}
 # Floorplan
 # The outline is fixed. It comes from the cell area of the netlist that was frozen for
 # layout (run R6) at 53% starting utilization, so later netlists keep the same die.
-set cfg(planned_cell_area) 24038.9
+set cfg(planned_cell_area) 24061.3
 set cfg(utilization) 0.53
 set cfg(aspect) 1.6
 set cfg(core_margin) 2.0
