@@ -784,9 +784,8 @@ clk_root.
    * - ``u_qtr_gate``
      - counter running and the count is 0
 
-The counter, its realignment target, the reset edge counter, the clk_sync
-register and the counter's own reset synchronizer sit on ``src_clk`` ahead
-of the gates. The counter keeps running for the first 8 ``src_clk`` edges
+The counter, its realignment target, the reset edge counter and the
+counter's own reset synchronizer sit on ``src_clk`` ahead of the gates. The counter keeps running for the first 8 ``src_clk`` edges
 of a reset, so every domain sees its reset asserted at one or more of its
 own edges. It then stops in state 0 and closes all three gates until the
 reset is released, and starts from that known state with all three gates
@@ -794,7 +793,8 @@ opening on the same edge. The 8 edges are counted in a shift register,
 because a shift register also settles from an unknown power-up state. A
 four-state simulation therefore starts clean.
 
-``clk_sync`` is registered on ``src_clk``. When it is sampled high at root edge
+``clk_sync`` is registered on the root tree, like every other clk_root input,
+and the counter reads that register. When it is sampled high at root edge
 k, clk_qtr rises at edges k+8, k+12, k+16 and so on, and clk_half at k+8,
 k+10 and so on, until the next pulse. The counter is held only in the state
 after a clk_half rising edge, so a realignment lengthens periods by at most 3

@@ -16,16 +16,18 @@ set cfg(macros) {fakeram_32x46 fakeregfile_32x46 fakeregfile_64x64}
 set cfg(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx3* DFFL* DHL* DLL* ICGx*DC* DFF*_ASAP7_75t_L ICG*_ASAP7_75t_L}
 
 # Clock cells
-# The RTL places kit cells only inside the clock gate, clock mux and clock delay wrappers,
+# The RTL places kit cells only inside the clock gate and clock mux wrappers,
 # so synthesis keeps every placed kit cell, and layout keeps them by instance name.
 set cfg(keep_cells) {*_ASAP7_75t_*}
 set cfg(clock_cells) {*.u_icg *.u_mux *.u_sel_inv}
-# The root, half and qtr trees start from these cells, which stand together at the core centre.
-set cfg(tree_sources) {u_clkgen.u_root_mux.* u_clkgen.u_root_gate.* u_clkgen.u_half_gate.*
-  u_clkgen.u_qtr_gate.* u_clkgen.divider*}
 # The three tree gates, and the registers that make their enables on the root mux output
 set cfg(tree_gates) {u_clkgen.u_root_gate.u_icg u_clkgen.u_half_gate.u_icg u_clkgen.u_qtr_gate.u_icg}
-set cfg(source_registers) {u_clkgen.* u_rstgen.src_sync*}
+set cfg(source_registers) {u_clkgen.divider* u_clkgen.target* u_clkgen.reset_age* u_clkgen.reset_q*
+  u_rstgen.src_sync*}
+# The root, half and qtr trees start from these cells, which stand together at the core centre.
+# The enable registers stand with them, so that the root mux output stays short.
+set cfg(tree_sources) [concat {u_clkgen.u_root_mux.* u_clkgen.u_root_gate.* u_clkgen.u_half_gate.*
+  u_clkgen.u_qtr_gate.*} $cfg(source_registers)]
 
 # Floorplan
 # The outline is fixed. It comes from the cell area of the netlist that was frozen for

@@ -47,7 +47,9 @@ module fext_clkgen (
   end
 
   // register the sync pulse
-  always_ff @(posedge src_clk) begin
+  // The port register is a leaf of the root tree, so clk_sync is captured at
+  // the root registers' mean clock arrival like the other clk_root inputs.
+  always_ff @(posedge root_clk) begin
     if (reset_q) begin
       sync_q <= 1'b0;
     end else begin
