@@ -1131,15 +1131,158 @@ the north edge about 3.9 um.
 Power grid
 ==========
 
-The standard-cell rails are on M1 and M2. Straps run on M5 and M6, and M7
-straps are the block's supply pins, where the chip's M8 grid lands. Each macro
-has an M5 grid across its M4 supply pins. Static IR drop must stay within 3%
-of the supply on each rail, with 1.0 mW per 32x46 macro and 1.5 mW per 64x64
-macro (13 mW for the twelve) and the logic power from the workload run's
-activity. The drop is measured from feed points where an assumed chip M8
-grid crosses the M7 straps. The strap pitch is chosen from that analysis, and
-the integration notes state it. The chip grid's own drop comes on top of the
-block's.
+The standard-cell rails are on M1 and M2. Straps run on M5 and M6, and the
+M7 straps are the block's supply pins, where the chip's M8 grid lands. M8 and
+M9 stay free for the chip. Each memory has its own M5 and M6 straps, and the
+M7 straps that pass over it join them, so every memory is fed from straight
+above on both nets.
+
+Supply and current
+------------------
+
+Sign-off judges the static drop at its power corner, the typical one, so the
+limit of 3% is 21 mV of the 0.7 V supply on each net. The grid is sized for
+17.5 mV (2.5%), which leaves the rest for placement changes.
+
+The current is the power of the workload run divided by 0.7 V. Sign-off adds
+the plan's memory figures (1.0 mW per 32x46 and 1.5 mW per 64x64, 13 mW for
+the twelve) to each memory's own Liberty power, so the memories draw 52.3 mW
+of the 118.75 mW of run R6, not 13 mW.
+
+.. list-table:: Current per net, run R6 power
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Load
+     - Power (mW)
+     - Current (mA)
+     - Density (uA/um2)
+   * - Logic, over 46,400 um2
+     - 66.4
+     - 94.9
+     - 2.0
+   * - ``fakeram_32x46`` (coefficients), each of 8
+     - 4.15
+     - 5.9
+     - 87
+   * - ``fakeregfile_32x46`` (line buffers), each of 2
+     - 3.38
+     - 4.8
+     - 47
+   * - ``fakeregfile_64x64`` (history), each of 2
+     - 6.17
+     - 8.8
+     - 38
+   * - Whole block
+     - 118.75
+     - 169.6
+     -
+
+A memory draws 20 to 40 times the current density of the logic beside it,
+and the coefficient memories stand in pairs (11.9 mA in 6 x 23 um) on the
+east edge. The memories therefore set the M6 and M7 straps, and the logic
+sets the M5 straps.
+
+Feed points
+-----------
+
+The drop is measured from feed points where the chip's M8 grid crosses the
+M7 straps. The chip's M8 straps are taken to run over the block's M6 straps
+of the same net, 10.8 um apart for each net, with a via array to every M7
+strap that they cross. Each crossing is given as two points 0.8 um apart,
+which stand for the via array under an M8 strap 1.6 um wide. That gives 1,600
+feed points on VDD and 1,664 on VSS, which ``scripts/feed_points.py`` writes
+from the final layout's straps for the sign-off configuration. A single point for each crossing is not enough,
+because sign-off feeds a 0.544 um square around it, and on some rows that
+square holds no node of the strap. The integration notes
+state this M8 pitch and its offsets (VDD at y = 10.26 + 10.8 k um and VSS at
+y = 4.86 + 10.8 k um from the die's lower edge). The chip grid's own drop
+comes on top of the block's.
+
+Budget and settings
+-------------------
+
+Each part of the path from a cell or a memory to a feed point gets a share of
+the 17.5 mV. The logic estimates are for the mean density; a cell in a dense
+spot sees about twice as much.
+
+.. list-table:: Drop budget for each net
+   :header-rows: 1
+   :widths: 24 40 12 12 12
+
+   * - Part
+     - Setting
+     - Budget (mV)
+     - Logic (mV)
+     - Memory (mV)
+   * - M1 and M2 rails
+     - 0.018 um on every row, one via array between them
+     - 2.0
+     - 0.2
+     -
+   * - Rail to M5 cuts (V1 to V4)
+     - One stack where a rail crosses an M5 strap of its net
+     - 1.5
+     - 0.1
+     -
+   * - M5 straps
+     - 0.12 um, 10.8 um pitch for each net
+     - 3.0
+     - 1.2
+     -
+   * - M5 to M6 cuts (V5)
+     - Two cuts at each crossing
+     - 2.0
+     - 1.4
+     -
+   * - M6 straps
+     - 0.288 um, 10.8 um pitch for each net
+     - 1.5
+     - 0.1
+     -
+   * - Memory grid
+     - M5 straps of 0.12 um and M6 straps of 0.288 um, 2.16 um pitch for
+       each net, over the memory's M4 pins
+     - 6.0
+     -
+     - 5.0
+   * - M6 to M7 cuts (V6)
+     - 0.078 um cut pitch, 28 cuts on a core M6 strap
+     - 0.5
+     - 0.1
+     - 0.1
+   * - M7 straps
+     - 0.544 um, 5.4 um pitch for each net, fed every 10.8 um
+     - 4.0
+     - 0.1
+     - 3.7
+   * - Logic path (rails to feed point)
+     -
+     - 14.5
+     - 3.2
+     -
+   * - Memory path (M4 pins to feed point)
+     -
+     - 10.5
+     -
+     - 8.8
+
+The logic path leaves 3 mV of the 17.5 mV for cells in dense spots, and the
+memory path leaves 7 mV for the logic that shares its straps.
+
+The memory column is the coefficient pair on the east edge. In a
+coefficient memory the M4 pins reach the M5 straps through 28 (VDD) and 45
+(VSS) two-cut vias, the M5 straps reach the memory's M6 straps at 10 and 15
+crossings, and at least one M7 strap of each net passes over the memory. The
+5.4 um M7 pitch is what makes that true for every memory wherever it stands,
+since any 6 um column then holds a strap of each net. The M7 straps take
+about a fifth of the M7 tracks, where the signal wires use under a fifth.
+
+A wider strap is not an option on M6 and M7, where the technology allows
+widths up to 0.544 um only, so more straps are used instead.
+
+The drop of each run is in its record, and the targets table of the README
+gives the closing run's.
 
 Timing plan
 ===========

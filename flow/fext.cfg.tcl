@@ -52,10 +52,13 @@ set cfg(m5_width) 0.12
 set cfg(m5_pitch) 10.8
 set cfg(m6_width) 0.288
 set cfg(m6_pitch) 10.8
+# M7 straps of both nets cross every memory, whatever its place.
 set cfg(m7_width) 0.544
-set cfg(m7_pitch) 21.6
+set cfg(m7_pitch) 5.4
 set cfg(macro_m5_width) 0.12
 set cfg(macro_m5_pitch) 2.16
+set cfg(macro_m6_width) 0.288
+set cfg(macro_m6_pitch) 2.16
 set cfg(m6_m7_cut_pitch) {0.078 0.078}
 
 # Scan

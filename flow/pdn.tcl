@@ -19,12 +19,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Space the M6 to M7 cuts wider than the default, which breaks the via spacing rule.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cfg(m6_m7_cut_pitch)
 
-# Cross the memories' M4 supply pins with M5 straps
+# Cross the memories' M4 supply pins with M5 and M6 straps, and join them to the M7 straps above
 define_pdn_grid -macro -cells $cfg(macros) -name macros -voltage_domains CORE \
   -halo [list $cfg(row_halo) $cfg(row_halo) $cfg(row_halo) $cfg(row_halo)]
 add_pdn_stripe -grid macros -layer M5 -width $cfg(macro_m5_width) -pitch $cfg(macro_m5_pitch) \
   -offset [expr {$cfg(macro_m5_pitch) / 2}]
+add_pdn_stripe -grid macros -layer M6 -width $cfg(macro_m6_width) -pitch $cfg(macro_m6_pitch) \
+  -offset [expr {$cfg(macro_m6_pitch) / 2}]
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $cfg(m6_m7_cut_pitch)
 
 pdngen
