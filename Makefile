@@ -29,7 +29,7 @@ ECO_DB := $(BUILD)/eco.odb
 GDS_MERGE = klayout -zz -r flow/gds.py
 GDS_VERSION := $(shell klayout -v 2>/dev/null)
 
-.PHONY: all synth floorplan gplace place picture ci-flow check-floorplan check-floorplan-cases cts route final gds eco signoff views check-views check-views-cases clean FORCE
+.PHONY: feeds all synth floorplan gplace place picture ci-flow check-floorplan check-floorplan-cases cts route final gds eco signoff views check-views check-views-cases clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -137,6 +137,14 @@ $(FINAL_GDS): $(BUILD)/gds.key
 	$(GDS_MERGE) -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -rd picture=$(BUILD)/final.png > $(BUILD)/9_gds.log 2>&1 || { tail -20 $(BUILD)/9_gds.log; exit 1; }
 
 # Sign-off of the whole block, into its default folder
+# Feed points of the assumed chip grid over the final layout's straps
+FEEDS := $(BUILD)/feeds.toml
+
+$(FEEDS): $(FINAL_DB) scripts/feed_points.py
+	python3 scripts/feed_points.py $(BUILD)/final.def $@
+
+feeds: $(FEEDS)
+
 signoff: $(FINAL_GDS)
 	cp $(SYNTH_NETLIST) $(BUILD)/synth.v
 	signoff run signoff/$(DESIGN).toml -j 4

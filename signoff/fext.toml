@@ -1,4 +1,4 @@
-include = "signoff/fext.limits.toml"
+include = ["signoff/fext.limits.toml", "signoff/fext.feeds.toml"]
 design = "design.json"
 
 # The layout folder; a run on a saved copy passes -D layout=FOLDER
@@ -123,3 +123,8 @@ built = "$layout/views/fext_*.sdc"
 [[rebuilt]]
 committed = "views/fext_pins.csv"
 built = "$layout/views/fext_pins.csv"
+
+# Feed points of the assumed chip grid, generated from the final layout
+[[rebuilt]]
+committed = "signoff/fext.feeds.toml"
+built = "$layout/feeds.toml"
