@@ -29,7 +29,9 @@ ECO_DB := $(BUILD)/eco.odb
 GDS_MERGE = klayout -zz -r flow/gds.py
 GDS_VERSION := $(shell klayout -v 2>/dev/null)
 
-.PHONY: feeds all synth floorplan gplace place picture ci-flow check-floorplan check-floorplan-cases cts route final gds eco signoff views check-views check-views-cases clean FORCE
+.PHONY: final-picture feeds all synth floorplan gplace place picture ci-flow check-floorplan check-floorplan-cases cts route final gds eco \
+  signoff views check-views check-views-cases clean FORCE \
+  own-checks clock-check crossing-report cell-mix scan-shift fourstate check-own-cases
 .DELETE_ON_ERROR:
 
 all: place
@@ -110,6 +112,13 @@ $(PICTURE): $(BUILD)/picture.key
 	@echo "Picture of $(DESIGN)"
 	$(VIEWER) -log $(BUILD)/4_picture.log flow/picture.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/4_picture.log; exit 1; }
 
+# Picture of the routed layout, for the README
+final-picture: $(BUILD)/final.png
+
+$(BUILD)/final.png: $(FINAL_DB) flow/picture.tcl
+	@echo "Picture of the routed $(DESIGN)"
+	FLOW_PICTURE_STAGE=final $(VIEWER) -log $(BUILD)/9_picture.log flow/picture.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/9_picture.log; exit 1; }
+
 # Clock trees, their repair and legalization
 $(CTS_DB): $(BUILD)/cts.key
 	@echo "Clock tree synthesis of $(DESIGN)"
@@ -134,7 +143,7 @@ $(FINAL_DB): $(BUILD)/final.key
 # Merge the cells' layout into the routed design
 $(FINAL_GDS): $(BUILD)/gds.key
 	@echo "GDS of $(DESIGN)"
-	$(GDS_MERGE) -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -rd picture=$(BUILD)/final.png > $(BUILD)/9_gds.log 2>&1 || { tail -20 $(BUILD)/9_gds.log; exit 1; }
+	$(GDS_MERGE) -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -rd picture=$(BUILD)/final_metal.png > $(BUILD)/9_gds.log 2>&1 || { tail -20 $(BUILD)/9_gds.log; exit 1; }
 
 # Sign-off of the whole block, into its default folder
 # Feed points of the assumed chip grid over the final layout's straps
@@ -169,6 +178,88 @@ check-floorplan-cases: $(GPLACE_DB)
 	  fi; \
 	  echo "$$name: rejected as it must be"; grep FAIL $(BUILD)/$$name.log | head -3; \
 	done
+
+# Own checks of the final layout
+# Each timing session loads one mode and one corner and runs on one thread, so
+# make -j can run them side by side. A crossing session writes its results even
+# when a check fails, and the summary then fails the report.
+CHECK_DIR := $(BUILD)/checks
+CHECK_TIMER = openroad -no_init -no_splash -exit -threads 1
+CHECK_SESSIONS := func_slow func_fast shift_slow shift_fast
+CHECK_INPUTS := $(FINAL_DB) scripts/timing_session.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CFG)
+CHECK_RUN ?=
+CROSSING_REPORT := doc/reports/crossing_report.rst
+check_mode = $(word 1,$(subst _, ,$(1)))
+check_corner = $(word 2,$(subst _, ,$(1)))
+check_verdict = grep -E '^(PASS|FAIL) |^    |^[0-9]+ passed, [0-9]+ failed$$' $(1)
+
+$(CHECK_DIR):
+	mkdir -p $@
+
+own-checks: check-floorplan cell-mix scan-shift fourstate clock-check crossing-report
+
+clock-check: $(CHECK_SESSIONS:%=$(CHECK_DIR)/clock_%.pass)
+
+$(CHECK_DIR)/clock_%.pass: $(CHECK_INPUTS) scripts/clock_check.tcl | $(CHECK_DIR)
+	@echo "Clock check of $(DESIGN), $(call check_mode,$*) mode, $(call check_corner,$*) corner"
+	@status=0; CHECK_MODE=$(call check_mode,$*) CHECK_CORNER=$(call check_corner,$*) \
+	  CHECK_DEF=$(BUILD)/final.def CHECK_WORK=$(CHECK_DIR) \
+	  $(CHECK_TIMER) scripts/clock_check.tcl > $(CHECK_DIR)/clock_$*.log 2>&1 || status=$$?; \
+	  $(call check_verdict,$(CHECK_DIR)/clock_$*.log); \
+	  if [ $$status -ne 0 ] || ! grep -qE '^[0-9]+ passed, 0 failed$$' $(CHECK_DIR)/clock_$*.log; then \
+	    echo "clock check $* FAILED, log in $(CHECK_DIR)/clock_$*.log"; exit 1; fi
+	@touch $@
+
+crossing-report: $(CHECK_SESSIONS:%=$(CHECK_DIR)/crossings_%.tsv) scripts/crossing_summary.py
+	@mkdir -p $(dir $(CROSSING_REPORT))
+	python3 scripts/crossing_summary.py --results $(CHECK_DIR) --layout $(BUILD)/final.def \
+	  --run "$(CHECK_RUN)" --output $(CROSSING_REPORT)
+
+$(CHECK_DIR)/crossings_%.tsv: $(CHECK_INPUTS) scripts/crossing_report.tcl | $(CHECK_DIR)
+	@echo "Crossings of $(DESIGN), $(call check_mode,$*) mode, $(call check_corner,$*) corner"
+	@rm -f $@; CHECK_MODE=$(call check_mode,$*) CHECK_CORNER=$(call check_corner,$*) \
+	  CHECK_DEF=$(BUILD)/final.def CHECK_WORK=$(CHECK_DIR) CHECK_RESULT=$@ \
+	  $(CHECK_TIMER) scripts/crossing_report.tcl > $(CHECK_DIR)/crossings_$*.log 2>&1 || true; \
+	  $(call check_verdict,$(CHECK_DIR)/crossings_$*.log); \
+	  if [ ! -s $@ ]; then echo "crossing report $* wrote no results, log in $(CHECK_DIR)/crossings_$*.log"; exit 1; fi
+
+cell-mix: $(FINAL_DB)
+	python3 scripts/cell_mix.py --config $(CFG) --def $(BUILD)/final.def --floorplan $(BUILD)/2_floorplan.def
+
+scan-shift: $(FINAL_DB)
+	bash scripts/scan_shift.sh $(BUILD)/final.v
+
+fourstate: $(RTL)
+	bash scripts/fourstate.sh
+
+# Each case is a bad layout or bad constraints that its check must reject with
+# a judgement of its own, not with a crash.
+CLOCK_CASES := $(sort $(wildcard tests/cases/clock_*.sed))
+CROSSING_CASES := $(sort $(wildcard tests/cases/crossing_*.sdc))
+check_rejected = grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$$' $(1) && grep -E '^FAIL ' $(1) | head -4
+
+check-own-cases: $(CLOCK_CASES:tests/cases/%.sed=$(CHECK_DIR)/%.rejected) \
+  $(CROSSING_CASES:tests/cases/%.sdc=$(CHECK_DIR)/%.rejected)
+
+$(CHECK_DIR)/clock_%.rejected: tests/cases/clock_%.sed $(CHECK_INPUTS) scripts/clock_check.tcl | $(CHECK_DIR)
+	@sed -f $< $(BUILD)/final.def > $(CHECK_DIR)/clock_$*.def
+	@if cmp -s $(BUILD)/final.def $(CHECK_DIR)/clock_$*.def; then echo "clock_$*: the recipe changed nothing"; exit 1; fi
+	@if CHECK_MODE=func CHECK_CORNER=slow CHECK_DEF=$(CHECK_DIR)/clock_$*.def CHECK_SPEF=$(BUILD)/final.spef \
+	  CHECK_WORK=$(CHECK_DIR) $(CHECK_TIMER) scripts/clock_check.tcl > $(CHECK_DIR)/clock_$*.log 2>&1; then \
+	  echo "clock_$*: accepted, but must fail"; exit 1; fi
+	@$(call check_rejected,$(CHECK_DIR)/clock_$*.log) || { echo "clock_$*: stopped without a verdict"; exit 1; }
+	@echo "clock_$*: rejected as it must be"
+	@rm -f $(CHECK_DIR)/clock_$*.def
+	@touch $@
+
+$(CHECK_DIR)/crossing_%.rejected: tests/cases/crossing_%.sdc $(CHECK_INPUTS) scripts/crossing_report.tcl | $(CHECK_DIR)
+	@if CHECK_MODE=func CHECK_CORNER=slow CHECK_DEF=$(BUILD)/final.def CHECK_EXTRA_SDC=$< \
+	  CHECK_WORK=$(CHECK_DIR) CHECK_RESULT=$(CHECK_DIR)/crossing_$*.tsv \
+	  $(CHECK_TIMER) scripts/crossing_report.tcl > $(CHECK_DIR)/crossing_$*.log 2>&1; then \
+	  echo "crossing_$*: accepted, but must fail"; exit 1; fi
+	@$(call check_rejected,$(CHECK_DIR)/crossing_$*.log) || { echo "crossing_$*: stopped without a verdict"; exit 1; }
+	@echo "crossing_$*: rejected as it must be"
+	@touch $@
 
 ci-flow: $(GPLACE_DB) $(SHIFT_SDC)
 	@echo "Checking constraints, macros and supplies of $(DESIGN) in functional mode"

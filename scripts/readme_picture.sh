@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Small layout picture for the README
-# Usage: scripts/readme_picture.sh [PICTURE]   (default: the placed design's picture)
+# Usage: scripts/readme_picture.sh [PICTURE]   (default: the routed design's picture)
 set -euo pipefail
-source_picture="${1:-build/fext/4_place.png}"
-target=doc/images/fext_placed.png
+source_picture="${1:-build/fext/final.png}"
+target=doc/images/fext_routed.png
 mkdir -p "$(dirname "$target")"
 
 # shrink the flow's picture and cut its colours to keep the file small
