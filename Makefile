@@ -145,7 +145,6 @@ $(FINAL_GDS): $(BUILD)/gds.key
 	@echo "GDS of $(DESIGN)"
 	$(GDS_MERGE) -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -rd picture=$(BUILD)/final_metal.png > $(BUILD)/9_gds.log 2>&1 || { tail -20 $(BUILD)/9_gds.log; exit 1; }
 
-# Sign-off of the whole block, into its default folder
 # Feed points of the assumed chip grid over the final layout's straps
 FEEDS := $(BUILD)/feeds.toml
 
@@ -154,9 +153,13 @@ $(FEEDS): $(FINAL_DB) scripts/feed_points.py
 
 feeds: $(FEEDS)
 
-signoff: $(FINAL_GDS)
+# The whole sign-off, then the own checks, each run even when the other fails
+SIGNOFF_ARGS ?=
+
+signoff: $(FINAL_GDS) views $(FEEDS)
 	cp $(SYNTH_NETLIST) $(BUILD)/synth.v
-	signoff run signoff/$(DESIGN).toml -j 4
+	@status=0; signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) own-checks || status=1; exit $$status
 
 # Checks of the placed design
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config $(CFG) \
