@@ -29,7 +29,7 @@ ECO_DB := $(BUILD)/eco.odb
 GDS_MERGE = klayout -zz -r flow/gds.py
 GDS_VERSION := $(shell klayout -v 2>/dev/null)
 
-.PHONY: final-picture feeds all synth floorplan gplace place picture ci-flow check-floorplan check-floorplan-cases cts route final gds eco \
+.PHONY: formal monitors final-picture feeds all synth floorplan gplace place picture ci-flow check-floorplan check-floorplan-cases cts route final gds eco \
   signoff views check-views check-views-cases clean FORCE \
   own-checks clock-check crossing-report cell-mix scan-shift fourstate check-own-cases
 .DELETE_ON_ERROR:
@@ -199,7 +199,7 @@ check_verdict = grep -E '^(PASS|FAIL) |^    |^[0-9]+ passed, [0-9]+ failed$$' $(
 $(CHECK_DIR):
 	mkdir -p $@
 
-own-checks: check-floorplan cell-mix scan-shift fourstate clock-check crossing-report
+own-checks: check-floorplan cell-mix scan-shift fourstate clock-check crossing-report monitors formal
 
 clock-check: $(CHECK_SESSIONS:%=$(CHECK_DIR)/clock_%.pass)
 
@@ -344,6 +344,50 @@ check-views-cases: $(VIEW_LAYOUT) $(VIEW_MODELS) $(foreach corner,$(VIEW_CORNERS
 	  fi; \
 	  echo "$$name: rejected as it must be"; grep -E '^(FAIL|check_views)' $(VIEWS)/$$name/check/check.out | head -3; \
 	done
+
+# Proofs behind mutants that the bench leaves alive
+# The frame proof compares the sequencer with a copy whose frame counter
+# never stops at its top value. Both copies are derived here from the RTL,
+# without its concurrent assertions, which the formal front end rejects.
+FORMAL := build/formal
+FORMAL_PROOFS := frame_wrap request_hold
+STRIP_SVA := awk '/assert property/ { skip = 1 } !skip { print } skip && /\);[[:space:]]*$$/ { skip = 0 }'
+
+formal:
+	@mkdir -p $(FORMAL)
+	$(STRIP_SVA) rtl/fext_seq.sv > $(FORMAL)/fext_seq.sv
+	sed -e 's/^module fext_seq$$/module fext_seq_wrapped/' -e "s/end else if (frame_cycle != '1) begin/end else if (1'b1) begin/" \
+	  $(FORMAL)/fext_seq.sv > $(FORMAL)/fext_seq_wrapped.sv
+	@test "$$(grep -c 'assert property' $(FORMAL)/fext_seq.sv)" = 0 && \
+	  test "$$(diff $(FORMAL)/fext_seq.sv $(FORMAL)/fext_seq_wrapped.sv | grep -c '^>')" = 2 || \
+	  { echo "formal: the sequencer copies could not be derived from rtl/fext_seq.sv"; exit 1; }
+	@for proof in $(FORMAL_PROOFS); do \
+	  echo "Proving $$proof"; \
+	  sby -f -d $(FORMAL)/$$proof tests/formal/$$proof.sby > $(FORMAL)/$$proof.log 2>&1; \
+	  grep -E 'summary: (engine|Elapsed clock)|DONE' $(FORMAL)/$$proof.log | cut -c1-160; \
+	  grep -q 'DONE (PASS, rc=0)' $(FORMAL)/$$proof.log || { echo "$$proof: not proved"; exit 1; }; \
+	done
+
+# The bench's runs again, with monitors of the design's internals bound in
+# Sign-off's bench stays at the ports, so these checks run here. They watch the
+# bank buffers for reads of words older than the last reset, and the register
+# port for request fields that change while a request is served.
+MONITORS := build/monitors
+MONITOR_RUNS := workload converge resets regs framing sync window scan
+FLOW_HOME ?= /opt/orfs/flow
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+monitors:
+	@mkdir -p $(MONITORS)
+	verilator --binary --timing -Wno-fatal -Wno-SPECIFYIGN --top-module fext_tb -f tb/fext_bench.f tests/fext_monitors.sv \
+	  -v $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v -v $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	  -v $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -Mdir $(MONITORS)/obj -o fext_tb -j $(THREADS) > $(MONITORS)/build.log 2>&1 || \
+	  { tail -20 $(MONITORS)/build.log; exit 1; }
+	@status=0; for run in $(MONITOR_RUNS); do \
+	  $(MONITORS)/obj/fext_tb +test=$$run > $(MONITORS)/$$run.log 2>&1 || status=1; \
+	  grep -E 'monitor|BENCH' $(MONITORS)/$$run.log | sed "s/^/$$run: /"; \
+	  grep -q '^BENCH PASS' $(MONITORS)/$$run.log && ! grep -q '%Error\|\$$error\|ERROR' $(MONITORS)/$$run.log || status=1; \
+	done; exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -80,7 +80,7 @@
    "+test=resets +seed=3",
    "+test=regs +seed=4",
    "+test=framing +seed=5",
-   "+test=sync +seed=6",
+   "+test=window +seed=6",
    "+test=scan"
   ]
  },

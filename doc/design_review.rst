@@ -12,12 +12,15 @@ the gated clock legs (CH-6) by a reviewer who had only the requirements and
 the plan, before the change was laid out. Every row gives the fix now in
 the design plan and the test or run that covers it.
 
-The testbench has six runs: workload, converge, resets, regs, framing and
-sync. Sign-off repeats all of them except converge with a second seed. Every
-run passes in Verilator and in the four-state simulator, and sign-off's bench
+The testbench has eight tests: workload, converge, resets, regs, framing,
+sync, window and scan. Sign-off runs each of them once and repeats workload,
+resets, regs and framing with a second seed, which makes twelve runs, the
+most that sign-off takes. Every run passes in Verilator, and sign-off's bench
 check passes with ``bench_root_cycles_per_block`` 89 and
 ``bench_latency_qtr_cycles`` 52. Every run compares each valid estimate and
-each coefficient read with the reference model. "Planned" means that the test
+each coefficient read with the reference model. The window test took the
+place of a second seed of the sync test, which caught no mutant of its own.
+"Planned" means that the test
 or run is not written or has not run yet.
 
 .. list-table::
@@ -324,8 +327,13 @@ or run is not written or has not run yet.
        keep priority, so a window never meets DEC or ERR jobs at any frame
        spacing.
      - Framing run with seed 5, whose late starts hold the window taps
-       behind DEC jobs (passes). A command queued behind a window job
-       (planned).
+       behind DEC jobs (passes). Window run: the next block starts 30 to 48
+       clk_qtr cycles after a round block's start. Starts 34 to 40 cycles
+       after it hold the taps behind DEC jobs, and a start 41 cycles after it
+       brings the first DEC command in the second input cycle of the running
+       window job, which queues it. The run repeats the 41-cycle spacing for
+       the window of each of the 12 terms (passes). No other spacing queues
+       a command, because block starts move in whole clk_qtr cycles.
    * - VF-3
      - The first placement missed clk_root by 157 ps in the first update
        stage, where the leakage shift fed a 24-bit three-term subtraction
@@ -362,6 +370,15 @@ or run is not written or has not run yet.
        balanced 35 ps ahead (run R6).
      - Clock check on run R6: 326.6, 366.4 and 360.5 ps at the slow corner
        (passes)
+   * - VF-7
+     - The interface specification stated that the line inputs are ignored
+       until 16 clk_root cycles after ``rst_n`` rises. A block start held
+       on the pins up to the 12th root edge after the release is captured
+       and framed, and inputs held through the 11th edge leave no trace.
+     - Minor
+     - The interface specification now states the 11th and 12th edges.
+     - Resets run, block starts held through ``rst_n`` and 10 root edges
+       past its release, at each reset length modulo 4 (passes)
    * - CL-1
      - Capture was not in the modes table, and neither mode timed it.
      - Serious
@@ -481,3 +498,73 @@ or run is not written or has not run yet.
      - Minor
      - Rewritten.
      - This review
+
+Mutant survivors
+================
+
+Sign-off's mutant check on the closing RTL and testbench catches 29 of 30
+mutants over all modules and 15 of 20 in control logic, above its bars of
+85% and 70%. The six survivors are answered below. "Equivalent" means that
+no legal input sequence makes an output differ. Sign-off still counts them
+as survivors, and none of them changed the design or the testbench's
+stimulus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 12 50
+
+   * - Mutant
+     - Change
+     - Answer
+     - Reason and evidence
+   * - 90, 103
+     - The reset clear of ``e_buffer`` lost (banks 3 and 1)
+     - Equivalent, by argument
+     - Every gradient read of ``e_buffer`` is of a word that the ERR jobs of
+       the same round frame wrote. Rounds start at block 8 of a run, and
+       every round frame has all 16 ERR words before its read-modify-writes
+       begin.
+   * - 93
+     - The reset clear of ``x_buffer`` lost (bank 0)
+     - Equivalent, by argument
+     - The filter pass starts at the 16th X word of its frame, and the four
+       DEC jobs of every frame write all 16 words of every bank, so no filter
+       read sees a word from before the frame.
+   * - 26
+     - The reset clear of ``h_buffer`` goes to another word (bank 1)
+     - Equivalent, by argument
+     - Every gradient read of ``h_buffer`` is of a word that the history
+       read of the same round frame wrote, 16 words from 32 root cycles
+       after the frame start.
+   * - 91
+     - The case match of ``req_seen`` inverted for ``coef_sel``, so a
+       COEF_SEL write lands one root cycle late
+     - Equivalent, partly proved
+     - The new value is only read in later requests. This holds if
+       ``req_seen`` stays high for two or more root cycles unless the root
+       side is reset (proved by model checking of ``fext_regs`` with
+       ``fext_rstgen``), and if the request fields and a COEF_SEL value seen
+       outside ``ROOT_IDLE`` are those of the request being served (left
+       undecided after 20 minutes of model checking, and held in all 136,450
+       monitored cycles of the twelve runs). The mutated RTL passes all
+       twelve runs.
+   * - 107
+     - ``frame_cycle != '1`` stuck at 1, so the frame counter wraps after
+       512 idle root cycles
+     - Equivalent, proved
+     - Model checking of ``fext_seq`` alone against the design, from reset
+       with every input free, shows that only ``hist_rd_start`` and the
+       three clock-gate enables differ, and only from 512 root cycles after
+       the last frame start. The extra history read reloads the words that
+       ``h_buffer`` already holds, and the extra gate windows clock the
+       banks and engines with no job in flight.
+
+The four reset-clear answers rest on simulation besides the argument: with
+every reset loading nonzero patterns into the three buffers of every bank,
+all twelve runs pass, and a monitor on every guarded read of the buffers
+(643,988 reads) finds no read of a word written before the last reset. A
+proof on ``fext_bank`` alone does not hold, because the bank relies on the
+forward engine and the crossbar to deliver one word per pair and bin in
+every frame. The scratch copies and proof scripts behind this table were
+run outside the repository and are not part of it.
+

@@ -921,6 +921,11 @@ module fext_tb;
   bit           scan_clock_on = 0;
   real          scan_period_ns = 10.0;
 
+  // Root edges after the rst_n release through which the line inputs are held
+  // and must be ignored. Inputs captured at the 12th edge are framed, so the
+  // check stops two edges short of it.
+  localparam int IGNORED_EDGES = 10;
+
   // Clocks
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -1154,12 +1159,13 @@ module fext_tb;
   endtask
 
   // Resets at their minimum lengths
-  task automatic pulse_rst_n();
+  task automatic pulse_rst_n(input int extra_cycles = 0);
     real hold;
     hold = 8.0 * 4.0 * period_ns;
     if (3.0 * reg_period_ns > hold) begin
       hold = 3.0 * reg_period_ns;
     end
+    hold += real'(extra_cycles) * period_ns;
     rst_n = 0;
     reset_fall_edge = root_edge;
     cycle_fresh = 0;
@@ -1315,6 +1321,21 @@ module fext_tb;
     end
     reg_read(8'h00, data);
     reg_read(8'h07, data);
+  endtask
+
+  // Hold block starts with random symbols on the line pins from the fall of
+  // rst_n until the given number of root edges after its release
+  task automatic drive_through_reset(input int edges);
+    #0.1;
+    while (!rst_n || root_edge < release_edge + edges) begin
+      line_in_valid = 1;
+      line_block_start = 1;
+      line_dec = 16'($urandom);
+      line_err = 32'($urandom);
+      @(negedge clk_root);
+    end
+    line_in_valid = 0;
+    line_block_start = 0;
   endtask
 
   task automatic restart_traffic(input int blocks);
@@ -1480,6 +1501,32 @@ module fext_tb;
     restart_traffic(10);
     wait_drained();
     check_idle_reads();
+
+    // Block starts held on the line pins through rst_n must leave no trace.
+    // The reset length steps through the four root phases of clk_qtr.
+    $display("resets: block starts on the line through rst_n and %0d root edges past its release", IGNORED_EDGES);
+    for (int phase = 0; phase < 4; phase++) begin
+      run_blocks(6, -1);
+      wait_cycles(int'($urandom_range(20)));
+      @(negedge clk_root);
+      while (!next_is_dsp_edge()) begin
+        @(negedge clk_root);
+      end
+      fork
+        pulse_rst_n(phase);
+        drive_through_reset(IGNORED_EDGES);
+      join
+      align(phase);
+      wait_cycles(30);
+      reg_read(8'h06, data);
+      if (data[0]) begin
+        bench.fail($sformatf("FRAME_ERR set by line inputs held %0d root edges past the rst_n release (reset %0d cycles over its minimum)", IGNORED_EDGES, phase));
+        reg_write_checked(8'h06, 16'h0001);
+      end
+      traffic_on = 1;
+      run_blocks(10, -1);
+      wait_drained();
+    end
     $display("resets: worst acknowledge %0d clk_reg cycles", ack_worst);
   endtask
 
@@ -1657,6 +1704,67 @@ module fext_tb;
     run_blocks(12, -1);
     wait_drained();
     reg_read(8'h06, data);
+  endtask
+
+  // A round frame's window job meets the next frame's DEC commands. At 4 banks
+  // a next block start 34 to 40 cycles after the round block's start makes the
+  // forward engine hold the window taps behind some DEC jobs. A start 41 cycles
+  // after it brings the first DEC command in the second input cycle of the
+  // running window job, so the engine queues it, and each later DEC command of
+  // that frame queues behind the one before.
+  task automatic plan_round_gap(input int gap, input int after, inout int planned);
+
+    // plan up to an even block from block 8 on, whose frame is a round frame
+    while (planned < 8 || planned % 2 != 0) begin
+      run_blocks(1, -1);
+      planned++;
+    end
+
+    // the round block with the late next start, then the window frame and more
+    while (bench.plan_length() > 60) begin
+      @(posedge clk_root);
+    end
+    bench.plan_block(gap, int'($urandom_range(3)), ODD_NONE);
+    run_blocks(after, -1);
+    planned += 1 + after;
+  endtask
+
+  task automatic test_window();
+    logic [15:0] data;
+    int planned;
+    planned = 0;
+    traffic_on = 1;
+    fork
+      begin
+        $display("window: next block start 30 to 48 cycles after a round block's start");
+        for (int gap = 30; gap <= 48; gap++) begin
+          plan_round_gap(gap, 3, planned);
+        end
+
+        // Five rounds apart, so that each of the 12 terms is windowed once
+        $display("window: DEC commands queued behind the window job of every term");
+        for (int i = 0; i < 12; i++) begin
+          plan_round_gap(41, 9, planned);
+        end
+        $display("window: %0d blocks planned, %0d estimates checked", planned, bench.checked);
+      end
+      begin
+        while (bench.plan_length() > 0 || bench.accepted_blocks < 10) begin
+          read_coef(int'($urandom_range(11)), int'($urandom_range(15)));
+          reg_read(8'h06, data);
+        end
+      end
+    join
+    wait_drained();
+
+    // one word of every term with the line idle
+    for (int t = 0; t < 12; t++) begin
+      read_coef(t, int'($urandom_range(15)));
+    end
+    reg_read(8'h06, data);
+    if (data[0]) begin
+      bench.fail("FRAME_ERR set by late block starts");
+    end
   endtask
 
   // Register access on scan_clk, for scan mode
@@ -1900,6 +2008,7 @@ module fext_tb;
       end
       "framing": test_framing();
       "sync": test_sync();
+      "window": test_window();
       "scan": test_scan();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
