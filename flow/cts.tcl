@@ -260,6 +260,21 @@ while {[llength $emptied] > 0} {
 set_dont_touch $source_cells
 puts "Tree gates and enable registers on the root mux output: [llength $source_pins] pins, [llength [$root_net getITerms]] on the net"
 
+# Drive the enable registers from a buffer of their own beside them
+# With the registers on the mux output beside the three gates, their clock pins saw 63 ps
+# of slew at the typical corner, against sign-off's limit of 60 ps.
+set register_pins {}
+foreach pin $source_pins {
+  if {[[[$pin getInst] getMaster] isSequential] && ![string match ICG* [[[$pin getInst] getMaster] getName]]} {
+    lappend register_pins [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+  }
+}
+unset_dont_touch $source_cells
+set source_buffer [insert_buffer -buffer_cell $cfg(source_clock_buffer) -load_pins $register_pins \
+  -buffer_name source_clock -net_name source_clock]
+set_dont_touch [concat $source_cells $source_buffer]
+puts "Enable registers behind their own clock buffer: [llength $register_pins]"
+
 # Read the constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

@@ -95,6 +95,7 @@ set cfg(fast_clock_cells) {
 set cfg(centre_clock_gates) {u_bank*.u_cg.u_icg u_fwd_cg.u_icg u_inv_cg.u_icg}
 set cfg(clock_max_skew) 60
 set cfg(memory_clock_buffer) BUFx12f_ASAP7_75t_SL
+set cfg(source_clock_buffer) BUFx4f_ASAP7_75t_SL
 set cfg(balance_buffer) BUFx4f_ASAP7_75t_L
 set cfg(balance_steps) 32
 set cfg(balance_tolerance) 10

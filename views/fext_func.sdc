@@ -64,8 +64,8 @@ if {![info exists ::fext_corner]} {
   set ::fext_corner SS
 }
 array set clock_arrival {
-  clk_reg,SS        292.7  clk_reg,TT        219.8  clk_reg,FF        178.5
-  clk_root,SS       282.2  clk_root,TT       213.2  clk_root,FF       176.4
+  clk_reg,SS        275.6  clk_reg,TT        207.1  clk_reg,FF        168.5
+  clk_root,SS       267.0  clk_root,TT       202.6  clk_root,FF       168.1
 }
 set root_outside [list -clock clk_root]
 set_input_delay {*}$root_outside -max [expr {444 + $clock_arrival(clk_root,$::fext_corner)}] [get_ports clk_sync]

@@ -32,7 +32,7 @@ if {![info exists ::fext_corner]} {
   set ::fext_corner SS
 }
 array set clock_arrival {
-  scan_clk,SS       359.2  scan_clk,TT       259.9  scan_clk,FF       206.0
+  scan_clk,SS       361.0  scan_clk,TT       260.9  scan_clk,FF       207.1
 }
 set scan_outside [list -clock scan_clk]
 set data_inputs [get_ports {scan_in[*] clk_sync line_dec[*] line_err[*] line_in_valid
