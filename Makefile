@@ -29,7 +29,7 @@ ECO_DB := $(BUILD)/eco.odb
 GDS_MERGE = klayout -zz -r flow/gds.py
 GDS_VERSION := $(shell klayout -v 2>/dev/null)
 
-.PHONY: formal monitors final-picture feeds all synth floorplan gplace place picture ci-flow check-floorplan check-floorplan-cases cts route final gds eco \
+.PHONY: formal formal-cases monitors final-picture feeds all synth floorplan gplace place picture ci-flow check-floorplan check-floorplan-cases cts route final gds eco \
   signoff views check-views check-views-cases clean FORCE \
   own-checks clock-check crossing-report cell-mix scan-shift fourstate check-own-cases
 .DELETE_ON_ERROR:
@@ -350,13 +350,14 @@ check-views-cases: $(VIEW_LAYOUT) $(VIEW_MODELS) $(foreach corner,$(VIEW_CORNERS
 # never stops at its top value. Both copies are derived here from the RTL,
 # without its concurrent assertions, which the formal front end rejects.
 FORMAL := build/formal
-FORMAL_PROOFS := frame_wrap request_hold
+FORMAL_PROOFS ?= frame_wrap request_hold
+FORMAL_WRAP_EDIT ?= s/end else if (frame_cycle != '1) begin/end else if (1'b1) begin/
 STRIP_SVA := awk '/assert property/ { skip = 1 } !skip { print } skip && /\);[[:space:]]*$$/ { skip = 0 }'
 
 formal:
 	@mkdir -p $(FORMAL)
 	$(STRIP_SVA) rtl/fext_seq.sv > $(FORMAL)/fext_seq.sv
-	sed -e 's/^module fext_seq$$/module fext_seq_wrapped/' -e "s/end else if (frame_cycle != '1) begin/end else if (1'b1) begin/" \
+	sed -e 's/^module fext_seq$$/module fext_seq_wrapped/' -e "$(FORMAL_WRAP_EDIT)" \
 	  $(FORMAL)/fext_seq.sv > $(FORMAL)/fext_seq_wrapped.sv
 	@test "$$(grep -c 'assert property' $(FORMAL)/fext_seq.sv)" = 0 && \
 	  test "$$(diff $(FORMAL)/fext_seq.sv $(FORMAL)/fext_seq_wrapped.sv | grep -c '^>')" = 2 || \
@@ -367,6 +368,14 @@ formal:
 	  grep -E 'summary: (engine|Elapsed clock)|DONE' $(FORMAL)/$$proof.log | cut -c1-160; \
 	  grep -q 'DONE (PASS, rc=0)' $(FORMAL)/$$proof.log || { echo "$$proof: not proved"; exit 1; }; \
 	done
+
+# The frame proof must fail against a counter that steps by two, which breaks
+# the schedule from the first frame on.
+formal-cases:
+	@if $(MAKE) --no-print-directory formal FORMAL_PROOFS=frame_wrap \
+	  FORMAL_WRAP_EDIT="s/frame_cycle <= frame_cycle + 9'd1;/frame_cycle <= frame_cycle + 9'd2;/"; then \
+	  echo "formal case: a counter that steps by two was proved equal, but must fail"; exit 1; fi
+	@echo "formal case: a counter that steps by two is rejected as it must be"
 
 # The bench's runs again, with monitors of the design's internals bound in
 # Sign-off's bench stays at the ports, so these checks run here. They watch the

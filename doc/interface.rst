@@ -459,8 +459,9 @@ the divided clocks stop. ``line_est`` and ``line_est_valid`` are therefore 0
 from at most 8 clk_root cycles after ``rst_n`` falls until the first
 estimates of a new block. At power-up the clocks may stop at once, and the
 line outputs are then unknown until the first clk_qtr edge after ``rst_n``
-rises. Line inputs are ignored until 16 clk_root cycles
-after ``rst_n`` rises.
+rises. Line inputs are ignored up to the 11th clk_root edge after ``rst_n``
+rises and sampled from the 12th, which is the first clk_qtr edge after the
+qtr domain's reset is released.
 
 .. list-table:: First access after each reset
    :header-rows: 1

@@ -1345,9 +1345,9 @@ The block has full scan with 16 chains between ``scan_in`` and ``scan_out``.
 After the floorplan the flops are swapped to SDFHx1, which has only a QN
 output, so each chain inverts at every flop and the expected shift-out value
 depends on the chain's length. Chains are stitched by location after a first
-global placement, grouped by clock tree (1,356 to 1,817 flops each). A chain stays on one clock
-tree where it can, and has a lockup latch where it passes from one tree to
-another. In shift every tree is driven by scan_clk and every clock gate is
-held open by its test enable. The chain lengths come from the first stitched
-netlist (to be measured). The project's shift simulation runs through every
-chain.
+global placement, grouped by clock tree, and each chain stays on one tree.
+The root tree has 10 chains of 1,668 or 1,669 flops, the half tree 5 of 1,816
+or 1,817 and the qtr tree one of 1,356. The 46 clk_reg flops follow one root
+chain behind a lockup latch, which makes that chain 1,714 flops long. In
+shift every tree is driven by scan_clk and every clock gate is held open by
+its test enable. The project's shift simulation runs through every chain.

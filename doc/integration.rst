@@ -1,0 +1,252 @@
+==========================
+Palomar-FEXT integration
+==========================
+
+fext is one flat hard block of 176.04 x 281.61 um on ASAP7, with 12 SRAM
+macros inside. You place it as a macro in the PHY top, join its supplies from
+M8 and route to its pins at the edges. This guide tells you which views to
+read and how they were made. The figures below are those of run R9, the
+closing run.
+
+Views
+=====
+
+``make views`` builds every view from the final layout into
+``build/fext/views``. The abstract, the timing models, the standalone
+constraints and the pin order are also kept in ``views/``, and sign-off checks
+that they equal the rebuilt ones. The others are large and are only built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - File
+     - Kept
+     - Contents
+   * - ``fext.lef``
+     - yes
+     - Abstract: size, signal pins, supply pins, obstructions
+   * - ``fext_SS.lib``, ``fext_TT.lib``, ``fext_FF.lib``
+     - yes
+     - Timing model of the cell ``fext``, in libraries ``fext_SS`` and so on
+   * - ``fext_func.sdc``, ``fext_shift.sdc``
+     - yes
+     - The block's constraints, with the clock arrivals as numbers
+   * - ``fext_pins.csv``
+     - yes
+     - Pin order: edge, layer, position and place along the edge
+   * - ``final.gds`` (in ``build/fext``)
+     - no
+     - Layout, merged with the cells and the memories
+   * - ``fext.v``
+     - no
+     - Final netlist, with fill and tap cells
+   * - ``fext_logic.v``
+     - no
+     - Final netlist without fill, tap and decap cells
+   * - ``fext_SS.spef``, ``fext_TT.spef``, ``fext_FF.spef``
+     - no
+     - Parasitics of the routed wires
+
+The kit has one set of extraction rules, so the three parasitics files are the
+same extraction. Use ``fext_logic.v`` for simulation and equivalence checks,
+and ``fext.v`` where the physical cells must be seen, as in LVS.
+
+Corners and derates
+===================
+
+The cells are timed at the kit's SS, TT and FF corners. The memories have a
+typical view only, which serves all three. Each timing model was written in a
+session with its own corner alone loaded, from the block's functional
+constraints, with the block's derates: 5% early and late on cells and nets,
+and 10% on the memories.
+
+The setup and hold figures of a model already contain these derates. Its
+delay arcs, clock to output, do not: derate the fext instance like any other
+cell at the top (5%), and you get the block's own output times.
+
+Timing models
+=============
+
+The models describe functional mode. The constraints had no
+``set_driving_cell`` when the models were written, so no port driver is
+counted into any arc, and you add your own drivers at the top. Time the models
+with propagated clocks. With ideal clocks, the timer moves the capturing edge
+by the model's clock tree path, and the setup and hold figures are then wrong.
+
+clk_half and clk_qtr are made inside the block, so every arc of the line
+ports is related to ``clk_root``. The line ports carry one word per clk_qtr
+cycle, which is four clk_root cycles, and your constraints must allow them
+that. The register port is related to ``clk_reg``. The setup arcs of the
+resets and the scan ports stand for paths that the block bounds by
+``set_max_delay`` rather than by a clock. Shift mode has no model, so time it
+flat, with the netlist, the parasitics and ``fext_shift.sdc``.
+
+``make check-views`` reads the abstract and the three models back and times
+the block alone from them. Every port's setup, hold and clock-to-output then
+agrees with the routed block's own timing at the same corner to within 2 ps,
+with zero input slew and no load.
+
+Standalone constraints
+======================
+
+The block's own constraints count the port budgets of ``clk_sync``, the
+register port and, in shift mode, every data port from the mean clock arrival
+at the block's registers. The standalone files hold these arrivals as numbers
+for each corner. Set ``fext_corner`` to ``SS``, ``TT`` or ``FF`` before you
+read a file (``SS`` is the default). The arrivals are midway between early and
+late and carry no derate, so a port's slack reads up to about 27 ps better
+than with the block's own constraints, which count from a register's derated
+arrival (``clk_sync`` hold at SS: 83.1 against 55.9 ps, measured on run R6). Note that the files still name the block's
+inner pins where clk_half and clk_qtr are created, so read them on the flat
+netlist.
+
+.. list-table:: Mean clock arrival at the registers, run R9 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - SS
+     - TT
+     - FF
+   * - clk_root
+     - func
+     - 267.0
+     - 202.6
+     - 168.1
+   * - clk_half
+     - func
+     - 267.4
+     - 201.8
+     - 166.8
+   * - clk_qtr
+     - func
+     - 278.0
+     - 209.2
+     - 171.1
+   * - clk_reg
+     - func
+     - 275.6
+     - 207.1
+     - 168.5
+   * - scan_clk
+     - shift
+     - 361.0
+     - 260.9
+     - 207.1
+
+Pins and edges
+==============
+
+Every signal pin lies on the die's edge, on M4 along the left edge and on M5
+along the top and bottom edges. The right edge has no pins. The pin order
+numbers the pins of each edge from left to right along the bottom and top
+edges and from bottom to top along the left edge.
+
+.. list-table:: Signal pins by edge, run R9
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - left
+     - M4
+     - 94
+   * - bottom
+     - M5
+     - 35
+   * - top
+     - M5
+     - 45
+
+Supplies and IR drop
+====================
+
+VDD and VSS are pins on the block's M7 straps, 0.544 um wide, 5.4 um apart
+for each net and running the height of the core. Connect them from M8
+straps. The block's static drop was judged with an M8 strap of each net over
+each of the block's core M6 straps of that net, that is VDD at y = 10.26 +
+10.8 k um and VSS at y = 4.86 + 10.8 k um from the die's lower edge, each
+joined to every M7 strap of its net that it crosses by a via array about
+1.6 um long. Your grid should land at least that densely. The block's drop
+then stays within its share of the budget (see the targets table of the
+README, at the typical corner), and your grid's own drop comes on top.
+The abstract obstructs M1 to M7 over the whole block and leaves M8 and M9
+free, so your grid and your wires may cross the block on those two layers.
+
+Clocks
+======
+
+``clk_root`` is the only functional clock you supply for the data path. The
+block makes clk_half and clk_qtr itself, from three like clock gates on its
+root mux, and no clock leaves the block. ``clk_reg`` is asynchronous to
+``clk_root``. The block's trees are balanced to one insertion target, so the
+three clocks arrive together at the registers (figures in the targets table
+of the README and in the standalone constraints).
+
+``clk_sync`` is timed as an input against ``clk_root``: half a root period
+at most and 0 at least, counted from the root registers' mean clock arrival.
+Drive it from a register on your clk_root tree next to the block. The line
+ports are timed against the clk_qtr edge at the block's ``clk_root`` pin,
+with 2.31 ns input and output delay at most and 0 at least. The register
+port has 8 ns input and output delay against ``clk_reg``.
+
+The DSP has 16 clk_qtr cycles between the estimate of a block and the error
+of the same block returning, as the interface specification states.
+
+Resets
+======
+
+``rst_n`` resets the root, half and qtr domains and ``rst_reg_n`` the
+register port. Both are asserted asynchronously and released through the
+block's own synchronizers, so you need not time them against a clock.
+Hold ``rst_n`` low for at least 32 clk_root cycles and 3 clk_reg cycles, and
+``rst_reg_n`` for at least 4 clk_reg cycles. Pulse ``clk_sync`` once after
+each ``rst_n``, before any line traffic.
+
+Scan
+====
+
+The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``,
+shifted by ``scan_clk`` at up to 100 MHz. Set ``scan_mode`` to 1 for capture
+and shift, and ``scan_en`` to 1 for shift. Hold ``rst_n`` and ``rst_reg_n``
+high while in scan, and pulse ``rst_n`` after you leave it. The scan flop
+has only an inverted output, so each chain inverts its data at every flop.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Tree
+     - Flops each
+   * - 0
+     - clk_root, then clk_reg behind a lockup latch
+     - 1,714
+   * - 1 to 9
+     - clk_root
+     - 1,668 or 1,669
+   * - 10 to 14
+     - clk_half
+     - 1,816 or 1,817
+   * - 15
+     - clk_qtr
+     - 1,356
+
+Keep-outs
+=========
+
+Leave M1 to M7 to the block over its whole outline. The block keeps 5 um
+free of standard cells in front of each pin edge inside its core, for its
+port buffers and hold buffers, and the memories have a 1 um halo.
+
+What to check in flat timing
+============================
+
+Time the block flat at least once, with the final netlist and its parasitics
+(``read_spef -path``), at the slow and the fast corner, each in a session of
+its own. Check setup and hold on ``clk_sync``, the line ports and the
+register port against your own drivers and loads, and that the skew between
+your clk_root tree and the block's ``clk_root`` pin matches the insertion
+that the standalone constraints give. Hold inside a block can read a few ps
+worse in flat timing than alone, and the block keeps about 10 ps of hold
+margin for it.
