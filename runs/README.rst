@@ -82,10 +82,42 @@ that decided something.
      - 0
      - 26,573
      - 170,732 routed
+   * - R7
+     - ``96a1f64``
+     - GDS
+     - +21.9
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 26,350
+     - 168,149 routed
+   * - R8
+     - ``6e3ded4``
+     - GDS, whole sign-off
+     - +22.7
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 26,581
+     - 170,819 routed
+   * - R9
+     - ``22a9167``
+     - GDS, release sign-off
+     - +26.3
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 26,568
+     - 170,419 routed
 
 A record in this folder accompanies each run, under the run's name and
 title: R1, flow bring-up; R2, first synthesis of the full design; R3,
 placement without setup repair; R4, placement with setup repair; R5, first
 routed design and its whole sign-off run; R6, port buffers and faster
-clock trees. From R5 on, timing is after
-extraction with propagated clocks.
+clock trees; R7, three like clock gates start the trees; R8, power grid sized
+from its current, and a whole sign-off; R9, the closing and release run. From R5 on, timing is after
+extraction with propagated clocks, and the cells are counted without fill and
+taps.

@@ -1,4 +1,16 @@
 name,figure,value
-fext,cell_area_um2,25410.9
-fext,core_area_um2,47661.2
-fext,die_area_um2,49559.4
+fext,bench_latency_qtr_cycles,52
+fext,bench_root_cycles_per_block,89
+fext,cell_area_um2,25200.3
+fext,core_area_um2,47676.1
+fext,die_area_um2,49574.6
+fext,excepted_endpoints,296
+fext,exceptions,16
+fext,hold_slack_ns,0.011536
+fext,max_delays_ns,35.8889
+fext,period_ns,0.8889
+fext,power_mw,118.483
+fext,setup_slack_ns,0.030627
+fext,synth_cells,156786
+fext,timed_endpoints,110234
+fext,wire_length_um,837094
