@@ -330,7 +330,8 @@ report_worst_slack -max -digits 1
 
 # Find the cells that drive a generated clock's source, and the registers ahead of them
 # The registers that steer those cells (dividers, counters) and any register on
-# the net that clocks them are clocked ahead of the trees. They count as the
+# the net that clocks them, or behind a buffer on that net, are clocked ahead of
+# the trees. They count as the
 # generated clocks' source latency, not as sinks.
 set source_cells [dict create]
 dict for {tree sources} $tree_sources {
@@ -349,9 +350,28 @@ set generator_pins [dict create]
 foreach name [dict keys $source_cells] {
   set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
   set candidates [get_fanin -to $inputs -startpoints_only -trace_arcs all]
+  # take the registers on the clock net of the cell, and behind buffers on that net
   foreach pin $inputs {
-    if {[sta::is_clock $pin]} {
-      lappend candidates {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
+    if {![sta::is_clock $pin]} {
+      continue
+    }
+    set nets [get_nets -quiet -of_objects $pin]
+    set seen [dict create]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {[dict exists $seen [get_full_name $net]]} {
+        continue
+      }
+      dict set seen [get_full_name $net] 1
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        lappend candidates $load
+        set cell [$load instance]
+        set master [get_property $cell ref_name]
+        if {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
+          lappend nets {*}[get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction == output"]]
+        }
+      }
     }
   }
   foreach pin $candidates {
