@@ -1328,7 +1328,7 @@ uncertainties above. RVT and LVT are the base flavours. SLVT is kept for the
 clock paths: the tree buffers, the clock-mux cells and the clock gates are
 SLVT, which keeps insertion within
 350 ps on clk_root and 420 ps on clk_half and clk_qtr. Repair never picks
-SLVT, so its share stays far below the 28% limit (0.4% in run R6).
+SLVT, so its share stays far below the 28% limit (0.41% in run R9).
 
 The three trees start from like gates side by side at the core centre and
 are built of the same buffers, so they are balanced to one target with no
