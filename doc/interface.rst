@@ -438,10 +438,11 @@ in reset.
      - Minimum length
      - What it does alone
    * - ``rst_n``
-     - 8 clk_qtr periods (32 clk_root cycles) and 3 clk_reg cycles
-     - Resets the root, half and qtr domains. The divider runs on for the
-       first 8 clk_root edges of the reset and then stops, so clk_half and
-       clk_qtr stay low until the reset ends and restart after it. Blocks in
+     - 32 clk_root cycles and 3 clk_reg cycles
+     - Resets the root, half and qtr domains. The clocks run on for the
+       first 8 clk_root edges of the reset and then stop, so clk_root,
+       clk_half and clk_qtr stay low inside the block until the reset ends
+       and restart together after it. Blocks in
        flight are dropped and numbering restarts. CTRL, FREEZE, COEF_SEL, the
        holding register, FRAME_ERR and the round count return to their reset
        values, and every coefficient is cleared to 0 after the release. The
@@ -455,7 +456,7 @@ in reset.
        interface carry on unchanged.
 
 The line outputs are cleared at the first clk_qtr edge of the reset, before
-the divided clocks stop. ``line_est`` and ``line_est_valid`` are therefore 0
+the clocks stop. ``line_est`` and ``line_est_valid`` are therefore 0
 from at most 8 clk_root cycles after ``rst_n`` falls until the first
 estimates of a new block. At power-up the clocks may stop at once, and the
 line outputs are then unknown until the first clk_qtr edge after ``rst_n``
