@@ -7,6 +7,7 @@ RTL ?= rtl/fext_pkg.sv $(filter-out rtl/fext_pkg.sv,$(sort $(wildcard rtl/*.sv))
 FUNC_SDC ?= constraints/fext_func.sdc
 SHIFT_SDC ?= constraints/fext_shift.sdc
 CFG := flow/fext.cfg.tcl
+FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
@@ -29,7 +30,7 @@ ECO_DB := $(BUILD)/eco.odb
 GDS_MERGE = klayout -zz -r flow/gds.py
 GDS_VERSION := $(shell klayout -v 2>/dev/null)
 
-.PHONY: formal formal-cases monitors final-picture feeds all synth floorplan gplace place picture ci-flow check-floorplan check-floorplan-cases cts route final gds eco \
+.PHONY: publish formal formal-cases monitors final-picture feeds all synth floorplan gplace place picture ci-flow check-floorplan check-floorplan-cases cts route final gds eco \
   signoff views check-views check-views-cases clean FORCE \
   own-checks clock-check crossing-report cell-mix scan-shift fourstate check-own-cases
 .DELETE_ON_ERROR:
@@ -52,8 +53,19 @@ $(BUILD):
 
 # Content keys: each stage reruns only when the text of its inputs, settings or tool changes.
 # A key file is rewritten only when its sum differs, so its time stamp follows the content.
+# Every key also holds the thread count and a sum of what the flow reads from
+# outside the repository: the kit's cell views, its wire and track scripts, and
+# the port budget procedures that the constraints source.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+SDC_HELPER := /opt/signoff/sdc.tcl
+KIT_FILES = $(sort $(wildcard $(PLATFORM)/lib/NLDM/*.lib* $(PLATFORM)/lef/*.lef $(PLATFORM)/*.tcl \
+  $(PLATFORM)/openRoad/*.tcl $(PLATFORM)/rcx_patterns.rules)) $(SDC_HELPER)
+KIT_SUM := $(shell cat $(KIT_FILES) 2>/dev/null | sha256sum | cut -c1-16)
+RUN_KEY = threads=$(THREADS) kit=$(KIT_SUM)
+
 define content_key
-	@{ echo "$(2)"; cat $(1) | sha256sum; } > $@.new
+	@test -r $(SDC_HELPER) && test -d $(PLATFORM)/lib/NLDM || { echo "the kit or $(SDC_HELPER) is missing"; exit 1; }
+	@{ echo "$(2) $(RUN_KEY)"; cat $(1) | sha256sum; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
@@ -191,7 +203,7 @@ CHECK_TIMER = openroad -no_init -no_splash -exit -threads 1
 CHECK_SESSIONS := func_slow func_fast shift_slow shift_fast
 CHECK_INPUTS := $(FINAL_DB) scripts/timing_session.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CFG)
 CHECK_RUN ?=
-CROSSING_REPORT := doc/reports/crossing_report.rst
+CROSSING_REPORT := $(BUILD)/reports/crossing_report.rst
 check_mode = $(word 1,$(subst _, ,$(1)))
 check_corner = $(word 2,$(subst _, ,$(1)))
 check_verdict = grep -E '^(PASS|FAIL) |^    |^[0-9]+ passed, [0-9]+ failed$$' $(1)
@@ -345,6 +357,18 @@ check-views-cases: $(VIEW_LAYOUT) $(VIEW_MODELS) $(foreach corner,$(VIEW_CORNERS
 	  echo "$$name: rejected as it must be"; grep -E '^(FAIL|check_views)' $(VIEWS)/$$name/check/check.out | head -3; \
 	done
 
+# Copy the views, the feed points and the crossing report of the build into
+# the work tree, to be committed. Sign-off's rebuilt check then compares every
+# later build with them. Run it on purpose, after a whole sign-off run that
+# passed on this build.
+PUBLISHED_VIEWS := $(VIEWS)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_SDC) $(VIEWS)/$(DESIGN)_pins.csv
+
+publish: $(PUBLISHED_VIEWS) $(FEEDS) crossing-report
+	mkdir -p views doc/reports
+	cp $(PUBLISHED_VIEWS) views/
+	cp $(FEEDS) signoff/$(DESIGN).feeds.toml
+	cp $(CROSSING_REPORT) doc/reports/crossing_report.rst
+
 # Proofs behind mutants that the bench leaves alive
 # The frame proof compares the sequencer with a copy whose frame counter
 # never stops at its top value. Both copies are derived here from the RTL,
@@ -383,7 +407,6 @@ formal-cases:
 # port for request fields that change while a request is served.
 MONITORS := build/monitors
 MONITOR_RUNS := workload converge resets regs framing sync window scan
-FLOW_HOME ?= /opt/orfs/flow
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 monitors:

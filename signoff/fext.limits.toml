@@ -47,6 +47,14 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
 
+# Clock in scan capture, where that mode is timed
+[[timing.clock]]
+name = "scan_clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+optional = true
+
 # Line interface, pin timing against clk_qtr at the boundary
 [[timing.port]]
 name = "line_*"
