@@ -439,7 +439,9 @@ in reset.
      - What it does alone
    * - ``rst_n``
      - 32 clk_root cycles and 3 clk_reg cycles
-     - Resets the root, half and qtr domains. The clocks run on for the
+     - Resets the root, half and qtr domains. ``line_est`` and
+       ``line_est_valid`` are 0 within one clk_root period, with no clock
+       edge needed. The clocks run on for the
        first 8 clk_root edges of the reset and then stop, so clk_root,
        clk_half and clk_qtr stay low inside the block until the reset ends
        and restart together after it. Blocks in
@@ -455,12 +457,14 @@ in reset.
        root side never answers it later. The registers, coefficients and line
        interface carry on unchanged.
 
-The line outputs are cleared at the first clk_qtr edge of the reset, before
-the clocks stop. ``line_est`` and ``line_est_valid`` are therefore 0
-from at most 8 clk_root cycles after ``rst_n`` falls until the first
-estimates of a new block. At power-up the clocks may stop at once, and the
-line outputs are then unknown until the first clk_qtr edge after ``rst_n``
-rises. Line inputs are ignored up to the 11th clk_root edge after ``rst_n``
+``line_est`` and ``line_est_valid`` are 0 from at most one clk_root period
+(888.9 ps) after ``rst_n`` falls until the first estimates of a new block.
+They fall without any clock edge, at power-up too, and their fall is
+asynchronous to clk_qtr, so you must not use the word that the DSP samples
+in the cycle in which ``rst_n`` falls. In release 1.0, which has no output
+clamp, the outputs were cleared only at the first clk_qtr edge of the reset
+and were unknown at power-up until the first clk_qtr edge after ``rst_n``
+rose. Line inputs are ignored up to the 11th clk_root edge after ``rst_n``
 rises and sampled from the 12th, which is the first clk_qtr edge after the
 qtr domain's reset is released.
 

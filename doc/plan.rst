@@ -871,7 +871,8 @@ After ``rst_n`` rises, the gates open on root edge 4, and the root domain
 runs from edge 6, the half domain from edge 8 and the qtr domain from edge
 12. At power-up the reset edge counter may read full at once, so the gates
 can close before any domain has had an edge. The domains are then reset
-only after the release, and the line outputs are unknown until then.
+only after the release. From release 1.1 a clamp holds the line outputs at 0
+through that time (see `ECO 1: line outputs held low through every reset`_).
 ``rst_reg_n`` resets the clk_reg domain alone through its own synchronizer
 (``rst_reg``). ``fext_rstgen`` also gives ``root_in_reset`` to the clk_reg
 domain. It is set asynchronously when ``rst_n`` falls and released 2 clk_reg
@@ -1351,3 +1352,75 @@ or 1,817 and the qtr tree one of 1,356. The 46 clk_reg flops follow one root
 chain behind a lockup latch, which makes that chain 1,714 flops long. In
 shift every tree is driven by scan_clk and every clock gate is held open by
 its test enable. The project's shift simulation runs through every chain.
+
+In capture mode (``scan_mode`` 1, ``scan_en`` 0) every tree also runs on
+scan_clk, at 10 ns, and each scan flop takes its functional input. Sign-off
+times this mode at SS and FF like the other two, crossings included. The
+period leaves every setup path far inside its budget, so only hold counts
+there. The trees keep their functional balance, because the same gates and
+buffers carry scan_clk, and a hold miss in capture is mended in the ECO
+stage with delay cells at the capturing flop.
+
+ECO 1: line outputs held low through every reset
+=================================================
+
+The DSP samples ``line_est_valid`` on its own clock while the block is held
+in reset, so the line outputs must be 0 and known for the whole reset. In
+release 1.0 they are cleared only by a clk_qtr edge, and at power-up the
+gates can close before the first one. ECO 1 adds a clamp after the output
+flops. Each of the 41 line outputs passes through a 2-input AND gate whose
+second input is the second stage of the qtr reset synchronizer, ``qtr_sync[1]``
+in ``fext_rstgen``. ``rst_n`` clears that flop asynchronously, so the pins fall
+to 0 without any clock edge, at power-up too. The clamp opens on the same
+clk_qtr edge that releases ``rst_qtr``. By then the output flops have been
+reset by at least one clk_qtr edge, so the pins stay 0 until the first
+estimates of a new block.
+
+.. list-table:: Clamp timing
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Path
+     - Bound
+     - Budget
+   * - ``rst_n`` to the line pins
+     - 888.9 ps
+     - One clk_root period. The port buffer, the clear-to-output arc of the
+       synchronizer (about 60 ps at SS), a buffer tree to the 41 gates on
+       the west edge, the gate and the port buffer take about 350 ps at SS.
+   * - ``qtr_sync[1]`` to the line pins
+     - 2.31 ns output delay against clk_qtr
+     - The same budget as the output flops, 1.24 ns less the 107 ps
+       uncertainty and the tree latency. The synchronizer sits in the qtr
+       tree, so the path is an ordinary clk_qtr path.
+   * - Output flops through the clamp
+     - 2.31 ns output delay against clk_qtr
+     - One gate delay (about 20 ps at SS) is added to a path that met with
+       several hundred ps to spare.
+
+The gates are kit cells in a wrapper, ``fext_output_clamp``, so that synthesis
+keeps them as written. In shift and capture the synchronizer runs on scan_clk
+and the tester holds ``rst_n`` high, so the clamp is open and the scan chains,
+which do not pass through it, are unchanged.
+
+The change is made as an ECO on the routed release 1.0 layout. The 41 gates
+are placed beside the output port buffers on the west edge, in rows freed of
+filler cells, and a buffer tree from the synchronizer is added. Every cell of
+the release layout keeps its place, the clock trees are untouched, and only
+the nets whose pins changed are routed again. Its own sign-off configuration
+holds the port, pin, outline, placement and clock tree of the release layout
+frozen and bounds the change by its cell and net counts.
+
+.. list-table:: Size of the change
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Planned bound
+   * - Cells added
+     - 41 gates, 1 inverter and a tree of at most 8 buffers, plus hold
+       repair in capture (at most 100 cells in all)
+   * - Nets routed again
+     - 82 on the output path, the synchronizer's net and its tree (at most
+       150 in all)
+
