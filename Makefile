@@ -425,3 +425,4 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+include eco/eco1/tests.mk
