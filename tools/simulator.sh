@@ -1,1 +1,1 @@
-SIMULATOR="poppy sim -nospecify --seed 1" SIMULATOR_FILES="-f" SIMULATOR_LIBRARY="-v" SIMULATOR_TOP="--top" SIMULATOR_CACHE="--cache"
+SIMULATOR="poppy sim -nospecify --seed 1 --threads ${SIMULATOR_THREADS:-4} --build-threads ${SIMULATOR_THREADS:-4}" SIMULATOR_FILES="-f" SIMULATOR_LIBRARY="-v" SIMULATOR_TOP="--top" SIMULATOR_CACHE="--cache"
