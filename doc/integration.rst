@@ -5,8 +5,9 @@ Palomar-FEXT integration
 fext is one flat hard block of 176.04 x 281.61 um on ASAP7, with 12 SRAM
 macros inside. You place it as a macro in the PHY top, join its supplies from
 M8 and route to its pins at the edges. This guide tells you which views to
-read and how they were made. The figures below are those of run R9, the
-closing run.
+read and how they were made. The figures below are those of run R10, the
+release run of release 1.0.1 (commit ``ac7add8``), which a clean checkout's
+``make signoff`` rebuilds exactly.
 
 Views
 =====
@@ -95,13 +96,15 @@ register port and, in shift mode, every data port from the mean clock arrival
 at the block's registers. The standalone files hold these arrivals as numbers
 for each corner. Set ``fext_corner`` to ``SS``, ``TT`` or ``FF`` before you
 read a file (``SS`` is the default). The arrivals are midway between early and
-late and carry no derate, so a port's slack reads up to about 27 ps better
-than with the block's own constraints, which count from a register's derated
-arrival (``clk_sync`` hold at SS: 83.1 against 55.9 ps, measured on run R6). Note that the files still name the block's
-inner pins where clk_half and clk_qtr are created, so read them on the flat
-netlist.
+late and carry no derate, so a port's slack can read better than with the
+block's own constraints, which count from a register's derated arrival. On
+run R10 the largest such gap was 29.2 ps (``scan_in[9]`` hold at SS, shift
+mode), and 24.1 ps in functional mode (``clk_sync`` hold at SS), while some
+register port outputs read up to 19.6 ps worse. Note that the files still
+name the block's inner pins where clk_half and clk_qtr are created, so read
+them on the flat netlist.
 
-.. list-table:: Mean clock arrival at the registers, run R9 (ps)
+.. list-table:: Mean clock arrival at the registers, run R10 (ps)
    :header-rows: 1
 
    * - Clock
@@ -143,7 +146,7 @@ along the top and bottom edges. The right edge has no pins. The pin order
 numbers the pins of each edge from left to right along the bottom and top
 edges and from bottom to top along the left edge.
 
-.. list-table:: Signal pins by edge, run R9
+.. list-table:: Signal pins by edge, run R10
    :header-rows: 1
 
    * - Edge
