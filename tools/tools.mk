@@ -10,3 +10,6 @@ SYNTH_SUMMARY = grep -h 'FLOW-040\]'
 # Layout, and the pictures, which the layout tool does not draw
 LAYOUT = laypnr -no_init -no_splash -exit -threads $(THREADS)
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# Equivalence of a layout netlist with the RTL
+EQUIVALENCE = tools/equiv.sh
