@@ -426,3 +426,4 @@ clean:
 
 FORCE:
 include eco/eco1/tests.mk
+include eco/eco1/layout.mk

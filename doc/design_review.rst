@@ -9,8 +9,10 @@ more cases (SR rows). The CH rows are later changes to the architecture,
 each with the case in the earlier plan that it answers, and the VF rows are
 faults that verification of the RTL found. The CL rows come from a review of
 the gated clock legs (CH-6) by a reviewer who had only the requirements and
-the plan, before the change was laid out. Every row gives the fix now in
-the design plan and the test or run that covers it.
+the plan, before the change was laid out. The EC rows come from a review of
+ECO 1 by a reviewer who had only the requirements and the plan, before the
+ECO was built. Every row gives the fix now in the design plan and the test or
+run that covers it.
 
 The testbench has eight tests: workload, converge, resets, regs, framing,
 sync, window and scan. Sign-off runs each of them once and repeats workload,
@@ -498,6 +500,58 @@ or run is not written or has not run yet.
      - Minor
      - Rewritten.
      - This review
+   * - EC-1
+     - A reset in mid-traffic clears ``qtr_sync[1]`` with no clock edge, and
+       the 41 gates fall about 350 ps later, each at its own time through the
+       buffer tree. For an ``rst_n`` fall between about 0.9 and 3.2 ns into a
+       clk_qtr cycle a pin changes inside the DSP's sampling window, so the
+       DSP can take ``line_est_valid`` 1 with a half-cleared estimate.
+     - Minor
+     - The interface specification states that the fall is asynchronous to
+       clk_qtr and that the word sampled in the cycle in which ``rst_n``
+       falls must not be used. The gates are not ordered so that valid falls
+       first.
+     - Reset testbench of ECO 1, resets at eight clk_qtr phases, zero-delay
+       (passes). No simulation with delays was run.
+   * - EC-2
+     - The bound from ``rst_n`` to the pins runs through the clear arc of
+       ``qtr_sync[1]``, which the timer does not search by default, so the
+       bound would pass unchecked. Written as 888.9 ps to pins with 2.31 ns
+       of output delay it would fail by the output delay.
+     - Serious
+     - The ECO's constraints turn the clear arcs on, bound the path at 3198.9
+       ps (888.9 ps port to pin once the output delay is taken off) and
+       cut ``rst_n`` from register data pins, each with its reason.
+     - ECO 1 layout, ``rst_n`` to ``line_est[29]`` 354 ps at SS, slack 534.7
+       ps (flow timing). Sign-off's timing of the ECO passes.
+   * - EC-3
+     - The planned bounds of 100 cells and 150 nets do not fit together: the
+       clamp alone is 50 cells and 92 nets, so 30 capture delay cells would
+       break the net bound while meeting the cell bound.
+     - Minor
+     - The plan bounds the clamp by its own counts and capture repair
+       separately. Capture needs no repair on the release layout.
+     - ECO 1 layout, 46 cells added and 90 nets routed again (frozen and
+       goals checks pass)
+   * - EC-4
+     - Scan cannot test the clamp. ``rst_n`` is high in every pattern and
+       the synchronizer is not scanned, so stuck-at-1 faults on the gates'
+       clamp inputs, the inverter and the tree go undetected.
+     - Minor
+     - Listed in the plan with a functional test pattern: ``rst_n`` low for
+       32 root cycles with all 41 pins read as 0, then 0 until the first
+       valid estimate.
+     - Reset testbench of ECO 1 on RTL (passes). Not run on the netlist.
+   * - EC-5
+     - No planned test starts with the reset edge counter full, which is the
+       case behind the ECO, so a clamp tied open would pass every check.
+     - Serious
+     - A reset testbench and a four-state run start with the counter forced
+       full at time 0, and a port check in the bench holds the pins at 0
+       from one root period after ``rst_n`` falls.
+     - ``make eco1-tests`` (39 and 22 checks pass), ``make eco1-cases``
+       (seven bad clamps rejected, the tied-open one included). The proof
+       from any state that the reviewer proposed was not written.
 
 Mutant survivors
 ================

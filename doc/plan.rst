@@ -1413,14 +1413,25 @@ frozen and bounds the change by its cell and net counts.
 
 .. list-table:: Size of the change
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
-   * - Figure
-     - Planned bound
-   * - Cells added
-     - 41 gates, 1 inverter and a tree of at most 8 buffers, plus hold
-       repair in capture (at most 100 cells in all)
-   * - Nets routed again
-     - 82 on the output path, the synchronizer's net and its tree (at most
-       150 in all)
+   * - Part
+     - Cells added
+     - Nets routed again
+   * - Clamp: 41 gates, 1 inverter, a tree of at most 8 buffers
+     - 50 at most
+     - 92 at most (82 on the output paths, the synchronizer's net, the
+       inverter's and the tree's)
+   * - Capture hold repair, n delay cells
+     - n
+     - 2n
 
+The clamp adds no capture path of its own, because its endpoints are ports
+and its control input is constant in capture. n is set from the capture hold
+report of the release layout.
+
+Scan does not test the clamp. In shift and capture ``rst_n`` is held high and
+the synchronizer is not scanned, so the clamp input is 1 in every pattern and
+its stuck-at-1 faults stay undetected. A functional pattern covers it: with
+clk_root running, hold ``rst_n`` low for 32 root cycles and read all 41 pins
+as 0, then release and read 0 until the first valid estimate.
