@@ -6,6 +6,7 @@ BUILD := build/$(DESIGN)
 RTL ?= rtl/fext_pkg.sv $(filter-out rtl/fext_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC ?= constraints/fext_func.sdc
 SHIFT_SDC ?= constraints/fext_shift.sdc
+CAPTURE_SDC ?= constraints/fext_capture.sdc
 CFG := flow/fext.cfg.tcl
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -200,8 +201,8 @@ check-floorplan-cases: $(GPLACE_DB)
 # when a check fails, and the summary then fails the report.
 CHECK_DIR := $(BUILD)/checks
 CHECK_TIMER = openroad -no_init -no_splash -exit -threads 1
-CHECK_SESSIONS := func_slow func_fast shift_slow shift_fast
-CHECK_INPUTS := $(FINAL_DB) scripts/timing_session.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CFG)
+CHECK_SESSIONS := func_slow func_fast shift_slow shift_fast capture_slow capture_fast
+CHECK_INPUTS := $(FINAL_DB) scripts/timing_session.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(CFG)
 CHECK_RUN ?=
 CROSSING_REPORT := $(BUILD)/reports/crossing_report.rst
 check_mode = $(word 1,$(subst _, ,$(1)))
@@ -294,13 +295,13 @@ VIEW_CORNERS := SS TT FF
 VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 VIEW_PARASITICS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
 VIEW_LAYOUT := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_logic.v $(VIEWS)/$(DESIGN)_pins.csv
-VIEW_SDC := $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+VIEW_SDC := $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_capture.sdc
 # Largest gap, in ps, between a model's figure and the routed block's
 VIEW_MARGIN := 2.0
 
 views: $(FINAL_GDS) $(VIEW_LAYOUT) $(VIEW_MODELS) $(VIEW_PARASITICS) $(VIEW_SDC)
 
-$(BUILD)/views.key: $(FINAL_DB) $(FUNC_SDC) $(SHIFT_SDC) $(CFG) flow/views.tcl flow/views_timing.tcl FORCE
+$(BUILD)/views.key: $(FINAL_DB) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(CFG) flow/views.tcl flow/views_timing.tcl FORCE
 	$(call content_key,$(filter-out FORCE,$^) $(BUILD)/final.spef,$(PNR_VERSION))
 
 $(VIEW_LAYOUT) &: $(BUILD)/views.key
@@ -309,12 +310,13 @@ $(VIEW_LAYOUT) &: $(BUILD)/views.key
 	FLOW_VIEWS=$(VIEWS) $(LAYOUT) -log $(VIEWS)/views.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS)/views.log; exit 1; }
 
 # Each corner's model and clock arrivals, each in a session with that corner alone
-$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/arrivals_func_%.tcl $(VIEWS)/arrivals_shift_%.tcl: $(BUILD)/views.key
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/arrivals_func_%.tcl $(VIEWS)/arrivals_shift_%.tcl $(VIEWS)/arrivals_capture_%.tcl: $(BUILD)/views.key
 	@mkdir -p $(VIEWS)
 	@echo "Timing model and clock arrivals of $(DESIGN) at $*"
 	FLOW_VIEWS=$(VIEWS) FLOW_CORNER=$* FLOW_MODE=model $(LAYOUT) -log $(VIEWS)/model_$*.log flow/views_timing.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS)/model_$*.log; exit 1; }
 	FLOW_VIEWS=$(VIEWS) FLOW_CORNER=$* FLOW_MODE=func $(LAYOUT) -log $(VIEWS)/func_$*.log flow/views_timing.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS)/func_$*.log; exit 1; }
 	FLOW_VIEWS=$(VIEWS) FLOW_CORNER=$* FLOW_MODE=shift FLOW_SDC=$(SHIFT_SDC) $(LAYOUT) -log $(VIEWS)/shift_$*.log flow/views_timing.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS)/shift_$*.log; exit 1; }
+	FLOW_VIEWS=$(VIEWS) FLOW_CORNER=$* FLOW_MODE=capture FLOW_SDC=$(CAPTURE_SDC) $(LAYOUT) -log $(VIEWS)/capture_$*.log flow/views_timing.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS)/capture_$*.log; exit 1; }
 
 # The kit has one set of extraction rules, so every corner gets the final parasitics.
 $(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/views.key
@@ -327,30 +329,80 @@ $(VIEWS)/$(DESIGN)_func.sdc: $(FUNC_SDC) flow/views_sdc.tcl $(foreach corner,$(V
 $(VIEWS)/$(DESIGN)_shift.sdc: $(SHIFT_SDC) flow/views_sdc.tcl $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/arrivals_shift_$(corner).tcl)
 	tclsh flow/views_sdc.tcl $(SHIFT_SDC) $@ $(filter %.tcl,$(filter $(VIEWS)/%,$^))
 
-# Check the abstract and models against the routed block's port timing at each corner
+$(VIEWS)/$(DESIGN)_capture.sdc: $(CAPTURE_SDC) flow/views_sdc.tcl $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/arrivals_capture_$(corner).tcl)
+	tclsh flow/views_sdc.tcl $(CAPTURE_SDC) $@ $(filter %.tcl,$(filter $(VIEWS)/%,$^))
+
+# Check the abstract and models against the routed block's port timing at each corner,
+# and the standalone constraints against the block's own by the slack at every port
+# Both slack sessions read the same layout and parasitics at one corner, and
+# differ only in the constraints that they read.
+VIEW_MODES := func shift capture
+SLACK_CORNERS := SS FF
+SLACK_SESSIONS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(SLACK_CORNERS),$(mode)_$(corner)))
+# Largest gap, in ps, between a port's slack under the standalone and the block's constraints
+SLACK_MARGIN := 1.0
+mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),$(if $(filter shift,$(1)),$(SHIFT_SDC),$(CAPTURE_SDC)))
+port_slacks = FLOW_CORNER=$(call check_corner,$(2)) FLOW_MODE=$(call check_mode,$(2)) FLOW_SDC=$(1) FLOW_FIGURES=$(3) \
+  $(LAYOUT) -log $(3:.csv=.log) scripts/port_slacks.tcl > /dev/null 2>&1 || { tail -20 $(3:.csv=.log); exit 1; }
 check_views = FLOW_VIEWS=$(1) FLOW_FIGURES=$(VIEWS)/check FLOW_CORNERS="$(VIEW_CORNERS)" FLOW_MARGIN=$(VIEW_MARGIN) \
+  FLOW_SLACK_SESSIONS="$(SLACK_SESSIONS)" FLOW_SLACK_MARGIN=$(SLACK_MARGIN) \
   $(LAYOUT) -log $(1)/check/check.log scripts/check_views.tcl > $(1)/check/check.out 2>&1
+SLACK_BLOCK := $(SLACK_SESSIONS:%=$(VIEWS)/check/slack_block_%.csv)
+SLACK_ALONE := $(SLACK_SESSIONS:%=$(VIEWS)/check/slack_alone_%.csv)
 
 $(VIEWS)/check/block_%.csv: $(BUILD)/views.key scripts/port_timing.tcl scripts/port_figures.tcl
 	@mkdir -p $(VIEWS)/check
 	@echo "Port timing of the routed $(DESIGN) at $*"
 	FLOW_CORNER=$* FLOW_FIGURES=$@ $(LAYOUT) -log $(VIEWS)/check/block_$*.log scripts/port_timing.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS)/check/block_$*.log; exit 1; }
 
-check-views: $(VIEW_LAYOUT) $(VIEW_MODELS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/check/block_$(corner).csv)
-	@echo "Checking the abstract and timing models of $(DESIGN)"
+$(VIEWS)/check/slack_block_%.csv: $(BUILD)/views.key scripts/port_slacks.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
+	@mkdir -p $(VIEWS)/check
+	@echo "Port slacks of the routed $(DESIGN) under its own constraints, $(subst _, mode at ,$*)"
+	@$(call port_slacks,$(call mode_sdc,$(call check_mode,$*)),$*,$@)
+
+.SECONDEXPANSION:
+$(VIEWS)/check/slack_alone_%.csv: $(BUILD)/views.key scripts/port_slacks.tcl $$(VIEWS)/$$(DESIGN)_$$(call check_mode,$$*).sdc
+	@mkdir -p $(VIEWS)/check
+	@echo "Port slacks of the routed $(DESIGN) under the standalone constraints, $(subst _, mode at ,$*)"
+	@$(call port_slacks,$(VIEWS)/$(DESIGN)_$(call check_mode,$*).sdc,$*,$@)
+
+check-views: $(VIEW_LAYOUT) $(VIEW_MODELS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/check/block_$(corner).csv) \
+  $(SLACK_BLOCK) $(SLACK_ALONE)
+	@echo "Checking the abstract, timing models and standalone constraints of $(DESIGN)"
 	@$(call check_views,$(VIEWS)); status=$$?; \
-	  grep -E '^(FAIL|Abstract|SS|TT|FF|check_views)' $(VIEWS)/check/check.out | cut -c1-300; exit $$status
+	  grep -E '^(FAIL|Abstract|SS|TT|FF|Slacks|check_views)' $(VIEWS)/check/check.out | cut -c1-300; exit $$status
 
-# Each case edits the slow model into a bad one that the check must reject.
-VIEW_CASES := $(sort $(wildcard tests/cases/views_*.sed))
+# Each model case edits the slow model into a bad one, and each constraint case
+# edits the standalone functional constraints into bad ones. The check must
+# reject every case.
+VIEW_SDC_CASES := $(sort $(wildcard tests/cases/views_sdc_*.sed))
+VIEW_CASES := $(filter-out $(VIEW_SDC_CASES),$(sort $(wildcard tests/cases/views_*.sed)))
 
-check-views-cases: $(VIEW_LAYOUT) $(VIEW_MODELS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/check/block_$(corner).csv)
+check-views-cases: $(VIEW_LAYOUT) $(VIEW_MODELS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/check/block_$(corner).csv) \
+  $(SLACK_BLOCK) $(SLACK_ALONE)
 	@for recipe in $(VIEW_CASES); do \
 	  name=$$(basename $$recipe .sed); \
 	  mkdir -p $(VIEWS)/$$name/check; \
 	  cp $(VIEW_LAYOUT) $(VIEW_MODELS) $(VIEWS)/$$name/; \
+	  cp $(SLACK_ALONE) $(VIEWS)/$$name/check/; \
 	  sed -f $$recipe $(VIEWS)/$(DESIGN)_SS.lib > $(VIEWS)/$$name/$(DESIGN)_SS.lib; \
 	  if cmp -s $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$$name/$(DESIGN)_SS.lib; then echo "$$name: the recipe changed nothing"; exit 1; fi; \
+	  if $(call check_views,$(VIEWS)/$$name); then \
+	    echo "$$name: accepted, but must fail"; exit 1; \
+	  fi; \
+	  echo "$$name: rejected as it must be"; grep -E '^(FAIL|check_views)' $(VIEWS)/$$name/check/check.out | head -3; \
+	done
+	@for recipe in $(VIEW_SDC_CASES); do \
+	  name=$$(basename $$recipe .sed); \
+	  mkdir -p $(VIEWS)/$$name/check; \
+	  cp $(VIEW_LAYOUT) $(VIEW_MODELS) $(VIEWS)/$$name/; \
+	  cp $(SLACK_ALONE) $(VIEWS)/$$name/check/; \
+	  sed -f $$recipe $(VIEWS)/$(DESIGN)_func.sdc > $(VIEWS)/$$name/$(DESIGN)_func.sdc; \
+	  if cmp -s $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$$name/$(DESIGN)_func.sdc; then echo "$$name: the recipe changed nothing"; exit 1; fi; \
+	  for corner in $(SLACK_CORNERS); do \
+	    echo "$$name: port slacks under the edited constraints at $$corner"; \
+	    $(call port_slacks,$(VIEWS)/$$name/$(DESIGN)_func.sdc,func_$$corner,$(VIEWS)/$$name/check/slack_alone_func_$$corner.csv); \
+	  done; \
 	  if $(call check_views,$(VIEWS)/$$name); then \
 	    echo "$$name: accepted, but must fail"; exit 1; \
 	  fi; \

@@ -386,9 +386,14 @@ or run is not written or has not run yet.
      - Serious
      - Capture (``scan_mode`` 1, ``scan_en`` 0) is added to the modes. Its
        paths run on scan_clk, and the flow repairs hold in shift with
-       ``scan_en`` free, which includes them. Sign-off has no capture mode
-       of its own, and this stays open.
-     - Scan run, the block run from scan_clk against the model (passes)
+       ``scan_en`` free, which includes them. Sign-off now times capture in
+       its own mode with ``constraints/fext_capture.sdc``, at SS, TT and FF,
+       crossings included, and the clock check and crossing report time it
+       at SS and FF.
+     - Sign-off's timing and crossing groups on the R10 layout with the
+       capture mode (all pass: hold +38.2 ps at SS and +11.2 ps at FF, no
+       miss, so ECO 1 adds no delay cell). A whole sign-off run with the
+       capture mode has not been made yet.
    * - CL-2
      - After ``rst_n`` the gates open at any phase to the DSP's clock.
      - Minor

@@ -30,7 +30,7 @@ that they equal the rebuilt ones. The others are large and are only built.
    * - ``fext_SS.lib``, ``fext_TT.lib``, ``fext_FF.lib``
      - yes
      - Timing model of the cell ``fext``, in libraries ``fext_SS`` and so on
-   * - ``fext_func.sdc``, ``fext_shift.sdc``
+   * - ``fext_func.sdc``, ``fext_shift.sdc``, ``fext_capture.sdc``
      - yes
      - The block's constraints, with the clock arrivals as numbers
    * - ``fext_pins.csv``
@@ -80,63 +80,68 @@ ports is related to ``clk_root``. The line ports carry one word per clk_qtr
 cycle, which is four clk_root cycles, and your constraints must allow them
 that. The register port is related to ``clk_reg``. The setup arcs of the
 resets and the scan ports stand for paths that the block bounds by
-``set_max_delay`` rather than by a clock. Shift mode has no model, so time it
-flat, with the netlist, the parasitics and ``fext_shift.sdc``.
+``set_max_delay`` rather than by a clock. Shift and capture have no model, so
+time them flat, with the netlist, the parasitics and ``fext_shift.sdc`` or
+``fext_capture.sdc``.
 
 ``make check-views`` reads the abstract and the three models back and times
 the block alone from them. Every port's setup, hold and clock-to-output then
 agrees with the routed block's own timing at the same corner to within 2 ps,
-with zero input slew and no load.
+with zero input slew and no load. The same target also times the routed block
+in each mode at SS and FF twice, under its own constraints and under the
+standalone ones, and every port's worst setup and hold slack must agree to
+within 1 ps.
 
 Standalone constraints
 ======================
 
 The block's own constraints count the port budgets of ``clk_sync``, the
-register port and, in shift mode, every data port from the mean clock arrival
-at the block's registers. The standalone files hold these arrivals as numbers
-for each corner. Set ``fext_corner`` to ``SS``, ``TT`` or ``FF`` before you
-read a file (``SS`` is the default). The arrivals are midway between early and
-late and carry no derate, so a port's slack can read better than with the
-block's own constraints, which count from a register's derated arrival. On
-run R10 the largest such gap was 29.2 ps (``scan_in[9]`` hold at SS, shift
-mode), and 24.1 ps in functional mode (``clk_sync`` hold at SS), while some
-register port outputs read up to 19.6 ps worse. Note that the files still
-name the block's inner pins where clk_half and clk_qtr are created, so read
-them on the flat netlist.
+register port and, in shift and capture, every data port from one register of
+the clock, the one whose arrival lies nearest the mean arrival at the block's
+registers. The standalone files name that register and hold its arrivals as
+numbers for each corner. Set ``fext_corner`` to ``SS``, ``TT`` or ``FF``
+before you read a file (``SS`` is the default).
 
-.. list-table:: Mean clock arrival at the registers, run R10 (ps)
+An input budget is the number in the block's constraints plus the register's
+derated arrival, the late one for ``-max`` and the early one for ``-min``,
+which is what the block's own constraints amount to. An output budget keeps
+its number and names the register with ``-reference_pin``. The timer credits
+the common part of that register's clock path and the launching register's
+(clock reconvergence pessimism removal), and a plain number can't carry that
+credit. With the late arrival in its place, the register port's outputs read
+5.1 ps better at SS than under the block's own constraints.
+
+The files name the block's inner pins (the reference registers, and the gate
+outputs where clk_half and clk_qtr are created), so read them on the flat
+netlist. In shift and capture ``scan_mode`` holds the three tree gates open
+through their test enable, and OpenSTA passes no rising edge through a clock
+gate whose test enable is held at 1. Leave ``scan_mode`` free when you time
+these modes (and ``scan_en`` too in shift). Only scan_clk is defined there, so
+the clock muxes still pass it alone.
+
+.. list-table:: Reference registers' clock arrivals, late and early, layout of run R10, constraint files written after release 1.0.1 (ps)
    :header-rows: 1
 
    * - Clock
-     - Mode
+     - Modes
      - SS
      - TT
      - FF
    * - clk_root
      - func
-     - 267.0
-     - 202.6
-     - 168.1
-   * - clk_half
-     - func
-     - 267.4
-     - 201.8
-     - 166.8
-   * - clk_qtr
-     - func
-     - 278.0
-     - 209.2
-     - 171.1
+     - 291.0, 242.9
+     - 220.0, 185.1
+     - 182.2, 154.0
    * - clk_reg
      - func
-     - 275.6
-     - 207.1
-     - 168.5
+     - 295.2, 255.9
+     - 221.5, 192.8
+     - 179.8, 157.1
    * - scan_clk
-     - shift
-     - 361.0
-     - 260.9
-     - 207.1
+     - shift, capture
+     - 389.8, 331.8
+     - 281.5, 240.5
+     - 223.6, 190.6
 
 Pins and edges
 ==============

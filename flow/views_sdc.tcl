@@ -26,8 +26,11 @@ foreach line [split [string trimright [read $channel] "\n"] "\n"] {
 }
 close $channel
 
-# Rewrite the port budgets that count from the mean clock arrival
-# Each becomes the SDC's number plus the arrival at the corner that the reader names.
+# Rewrite the port budgets that count from the register nearest the mean clock arrival
+# An input budget becomes the SDC's number plus that register's arrival at the
+# corner that the reader names, the late one for -max and the early one for
+# -min. An output budget keeps the number and names the register as its
+# reference, as the block's own constraints do.
 set used {}
 set output {}
 set helper_lines 0
@@ -39,7 +42,7 @@ foreach command $commands {
     continue
   }
   if {[regexp {^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]$} $words -> name clock]} {
-    if {![info exists arrival($clock,[lindex $corners 0])]} {
+    if {![info exists late($clock,[lindex $corners 0])]} {
       error "no arrival of $clock was measured"
     }
     if {$generated($clock)} {
@@ -54,8 +57,13 @@ foreach command $commands {
     if {![info exists reference($name)]} {
       error "\$$name does not come from at_mean_arrival: $words"
     }
-    set sign [expr {$verb eq "set_input_delay" ? "+" : "-"}]
-    lappend output "$verb {*}\$$name $side \[expr {$delay $sign \$clock_arrival($reference($name),\$::fext_corner)}\] $rest"
+    if {$verb eq "set_output_delay"} {
+      set pin "\$clock_reference($reference($name),\$::fext_corner)"
+      lappend output "$verb {*}\$$name -reference_pin \[get_pins $pin\] $side $delay $rest"
+      continue
+    }
+    set arrivals [expr {$side eq "-max" ? "clock_late" : "clock_early"}]
+    lappend output "$verb {*}\$$name $side \[expr {$delay + \$${arrivals}($reference($name),\$::fext_corner)}\] $rest"
     continue
   }
   if {[regexp {at_mean_arrival|mean_clock_arrival|\{\*\}\$} $words]} {
@@ -69,20 +77,30 @@ if {$helper_lines != 1} {
 
 # Write the arrivals at each corner in place of the helper
 set table {}
-lappend table "# Mean clock arrivals at the registers of the final layout, in ps"
+lappend table "# Register that each clock's port budgets count from, and its clock arrivals,"
+lappend table "# late and early, derated as the block's constraints derate them, in ps"
 lappend table "# Set fext_corner to SS, TT or FF before reading this file; SS is the default."
 lappend table "if {!\[info exists ::fext_corner\]} {"
 lappend table "  set ::fext_corner SS"
 lappend table "}"
-lappend table "array set clock_arrival {"
+lappend table "array set clock_reference {"
 foreach clock [lsort -unique $used] {
-  set row "  "
   foreach corner $corners {
-    append row [format "%-16s %6.1f  " "$clock,$corner" $arrival($clock,$corner)]
+    lappend table "  [list $clock,$corner $reference_pin($clock,$corner)]"
   }
-  lappend table [string trimright $row]
 }
 lappend table "}"
+foreach {name values} {clock_late late clock_early early} {
+  lappend table "array set $name {"
+  foreach clock [lsort -unique $used] {
+    set row "  "
+    foreach corner $corners {
+      append row [format "%-16s %6.1f  " "$clock,$corner" [set ${values}($clock,$corner)]]
+    }
+    lappend table [string trimright $row]
+  }
+  lappend table "}"
+}
 set text [join $output "\n"]
 set text [string map [list "@ARRIVALS@" [join $table "\n"]] $text]
 

@@ -33,7 +33,27 @@ if {$mode eq "model"} {
   }
 }
 
-# Read the constraints and the parasitics
+# Leave the test ports free where a mode holds them at 1
+# The timer passes no rising edge through a clock gate whose test enable is
+# held at 1, and the arrivals would then come only from the registers that no
+# held gate clocks. Only scan_clk is defined in the test modes, so the clock
+# muxes pass it with their select left free.
+if {$mode in {shift capture}} {
+  rename set_case_analysis held_set_case_analysis
+  proc set_case_analysis {value objects} {
+    if {$value ne "1"} {
+      held_set_case_analysis $value $objects
+    }
+  }
+}
+
+# Read the parasitics, then the constraints
+# The port budgets then pick their register from the arrivals over the routed
+# wires, as sign-off does. The parasitics are read again after the constraints,
+# since the output loads that these set are timed wrongly until then.
+if {$mode ne "model"} {
+  read_spef $build/final.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -54,13 +74,27 @@ if {$mode eq "model"} {
   exit
 }
 
-# Write the mean clock arrival at the registers of each clock, and whether the clock is generated
+# Write each clock's arrivals at the register that the port budgets count from
+# That register is the one nearest the mean arrival, as the constraints pick it.
+# Input budgets count from its late arrival for setup and its early one for
+# hold, both derated. Output budgets name the register itself, because the
+# timer credits the reconvergence of its clock path with the launching
+# register's, which no single number can hold.
 set channel [open $views/arrivals_${mode}_$corner.tcl w]
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-  set arrival [mean_clock_arrival $clock]
   set generated [[get_clocks $clock] is_generated]
-  puts $channel [format "set arrival(%s,%s) %.1f" $clock $corner $arrival]
   puts $channel [format "set generated(%s) %d" $clock $generated]
-  puts [format "Mean arrival of %s at %s in %s mode: %.1f ps" $clock $corner $mode $arrival]
+  if {$generated} {
+    continue
+  }
+  set reference [dict get [at_mean_arrival $clock] -reference_pin]
+  set edge [[sta::find_clock $clock] time rise]
+  set late [expr {[get_property $reference arrival_max_rise] - $edge}]
+  set early [expr {[get_property $reference arrival_min_rise] - $edge}]
+  puts $channel [list set reference_pin($clock,$corner) [get_full_name $reference]]
+  puts $channel [format "set late(%s,%s) %.1f" $clock $corner $late]
+  puts $channel [format "set early(%s,%s) %.1f" $clock $corner $early]
+  puts [format "Arrival of %s at %s in %s mode at %s: late %.1f ps, early %.1f ps" \
+    $clock $corner $mode [get_full_name $reference] $late $early]
 }
 close $channel

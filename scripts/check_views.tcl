@@ -1,4 +1,4 @@
-# Check of the abstract and timing models of fext against the routed block
+# Check of the abstract, timing models and standalone constraints of fext
 
 source $::env(FLOW_CFG)
 source [file dirname [file normalize [info script]]]/port_figures.tcl
@@ -153,6 +153,65 @@ foreach corner $corners {
   }
   puts [format "%s: %d figures compared, worst gap %.2f ps; in the model only (set_max_delay in the block): %s" \
     $corner [dict size [dict get $block $corner]] $worst [expr {[llength $extra] ? [join $extra {, }] : "none"}]]
+}
+
+# Compare the port slacks under the standalone constraints with those under the block's own
+proc read_slacks {file} {
+  set slacks [dict create]
+  if {![file readable $file]} {
+    fail "no port slacks in $file"
+    return $slacks
+  }
+  set channel [open $file]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    lassign [split $line ,] port check value
+    if {![string is double -strict $value]} {
+      fail "unparsed line of $file: $line"
+      continue
+    }
+    dict set slacks [list $port $check] $value
+  }
+  close $channel
+  return $slacks
+}
+
+set slack_margin $::env(FLOW_SLACK_MARGIN)
+foreach session $::env(FLOW_SLACK_SESSIONS) {
+  lassign [split $session _] mode corner
+  set block [read_slacks $figures_dir/slack_block_$session.csv]
+  set alone [read_slacks $views/check/slack_alone_$session.csv]
+  if {[dict size $block] == 0} {
+    fail "$mode $corner: no port slack under the block's constraints"
+    continue
+  }
+  set worst 0.0
+  set worst_key ""
+  dict for {key expected} $block {
+    if {![dict exists $alone $key]} {
+      fail "$mode $corner: [join $key { }] is timed under the block's constraints and not under the standalone ones"
+      continue
+    }
+    set found [dict get $alone $key]
+    set gap [expr {abs($found - $expected)}]
+    if {$gap >= $worst} {
+      set worst $gap
+      set worst_key [join $key { }]
+    }
+    if {$gap > $slack_margin} {
+      fail [format "%s %s: %s slack is %.2f ps standalone and %.2f ps under the block's constraints" \
+        $mode $corner [join $key { }] $found $expected]
+    } else {
+      incr passes
+    }
+  }
+  foreach key [dict keys $alone] {
+    if {![dict exists $block $key]} {
+      fail "$mode $corner: [join $key { }] is timed under the standalone constraints only"
+    }
+  }
+  puts [format "Slacks %s %s: %d port slacks compared, worst gap %.2f ps (%s), limit %.1f ps" \
+    $mode $corner [dict size $block] $worst $worst_key $slack_margin]
 }
 
 puts "check_views: $passes passed, $failures failed"

@@ -33,7 +33,7 @@ foreach tree $trees {
 # List the registers clocked ahead of the trees, which no limit applies to
 set early {}
 foreach name [dict keys $generator_pins] {
-  set time [clock_arrival [dict get $generator_pins $name] [expr {$mode eq "shift" ? "scan_clk" : [lindex $trees 0]}] max]
+  set time [clock_arrival [dict get $generator_pins $name] [tree_clock [lindex $trees 0]] max]
   if {$time ne ""} {
     lappend early $time
   }
@@ -126,8 +126,8 @@ foreach tree $trees {
   }
 }
 
-# Spread of scan_clk over all three trees, which has no limit of its own
-if {$mode eq "shift"} {
+# Spread of scan_clk over all the trees, which has no limit of its own
+if {$mode in {shift capture}} {
   set times {}
   dict for {name sides} $arrivals {
     if {[dict get $sides max] ne ""} {
@@ -135,7 +135,7 @@ if {$mode eq "shift"} {
     }
   }
   if {[llength $times] > 0} {
-    note [format "    scan_clk over the three trees: late arrivals %.1f to %.1f ps, spread %.1f ps" \
+    note [format "    scan_clk over the [llength $trees] trees: late arrivals %.1f to %.1f ps, spread %.1f ps" \
       [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
       [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
   }

@@ -369,11 +369,12 @@ proc register_arrival {cell tree side} {
 }
 
 # Time the paths between the trees, setup and hold
-# In functional mode each pair of clocks is searched on its own. In shift every
-# tree runs on scan_clk, and a search from thousands of clock pins takes hours,
-# so the worst path to every endpoint is searched once and sorted by the tree
-# it starts on. An endpoint whose worst path starts on its own tree then still
-# counts through its own worst slack, which no path to it can undercut.
+# In functional mode each pair of clocks is searched on its own. In shift and
+# capture every tree runs on scan_clk, and a search from thousands of clock
+# pins takes hours, so the worst path to every endpoint is searched once and
+# sorted by the tree it starts on. An endpoint whose worst path starts on its
+# own tree then still counts through its own worst slack, which no path to it
+# can undercut.
 foreach side {max min} {
   puts "Timing paths between the trees, [expr {$side eq "max" ? "setup" : "hold"}]"
   if {$mode eq "func"} {

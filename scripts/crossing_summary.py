@@ -4,7 +4,8 @@
 import argparse
 import sys
 
-SESSIONS = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast")]
+SESSIONS = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast"),
+            ("capture", "slow"), ("capture", "fast")]
 CORNERS = {"slow": "SS", "fast": "FF"}
 FIELDS = {"pair": 15, "register": 10, "exception": 7, "check": 5, "summary": 5}
 
@@ -77,12 +78,14 @@ def main():
         "===============",
         "",
         f"This report covers every path among clk_root, clk_half and clk_qtr on the final layout{run}",
-        f"(``{options.layout}``), timed with its extracted parasitics in the functional and the shift mode",
-        "at the slow (SS) and the fast (FF) corner. Each mode and corner is timed in a session of its own",
-        "with only that corner's libraries loaded, so that the generated clocks' latency comes from one",
-        "corner. In shift mode every tree runs on scan_clk, and a tree is named by where it starts in",
-        "functional mode. The clock gates' enables are left free of the test ports' case analysis in",
-        "shift, because the timer passes no rising edge through a gate whose enable is held at 1.",
+        f"(``{options.layout}``), and in capture among those and clk_reg, timed with its extracted",
+        "parasitics in the functional, the shift and the capture mode at the slow (SS) and the fast (FF)",
+        "corner. Each mode and corner is timed in a session",
+        "of its own with only that corner's libraries loaded, so that the generated clocks' latency comes",
+        "from one corner. In shift and capture every tree runs on scan_clk, and a tree is named by where it",
+        "starts in functional mode. The clock gates' enables are left free of the test ports' case analysis",
+        "where a test port holds them at 1 (every gate in shift, the three tree gates in capture), because",
+        "the timer passes no rising edge through a gate whose enable is held at 1.",
         "",
     ]
 
@@ -96,9 +99,9 @@ def main():
             "the launch tree, of those that the launch tree reaches through enabled arcs, the worst such",
             "path and the clock arrivals at its launching and capturing registers, in ps. The reached",
             "slack is the worst slack of every endpoint that the launch tree reaches, which bounds every",
-            "path between the pair. In shift mode all trees run on scan_clk, so an endpoint is searched",
-            "once and its worst path may start on its own tree, and the reached slack then stands for",
-            "the pair. Exceptions that could touch the pair are listed in the last column.", ""]
+            "path between the pair. In shift and capture all trees run on scan_clk, so an endpoint is",
+            "searched once and its worst path may start on its own tree, and the reached slack then stands",
+            "for the pair. Exceptions that could touch the pair are listed in the last column.", ""]
     body = []
     for (mode, corner), rows in results.items():
         for launch, capture, check, count, reached, slack, start, end, launch_time, capture_time, bound, touching in rows["pair"]:
@@ -126,8 +129,8 @@ def main():
     out += ["Crossings with clk_reg", "----------------------", "",
             "clk_reg is asynchronous to the three clocks. Each crossing is bounded by set_max_delay and",
             "is captured either by a synchronizer's first stage or by a register whose input cone holds",
-            "a synchronizer's output, the handshake that holds the crossing data still. Functional mode only;",
-            "in shift mode clk_reg runs on scan_clk with the other trees.", ""]
+            "a synchronizer's output, the handshake that holds the crossing data still. Functional mode only,",
+            "since clk_reg runs on scan_clk with the other trees in shift and capture.", ""]
     body = []
     for (mode, corner), rows in results.items():
         for source, target, count, bound, qualifier, slack, example in rows["register"]:

@@ -13,7 +13,9 @@ set def [setting CHECK_DEF build/fext/final.def]
 set sdc [setting CHECK_SDC constraints/fext_$mode.sdc]
 set func_sdc [setting CHECK_FUNC_SDC constraints/fext_func.sdc]
 set extra_sdc [setting CHECK_EXTRA_SDC ""]
-set trees [setting CHECK_TREES {clk_root clk_half clk_qtr}]
+# Take the clk_reg tree in as well in capture, where it runs on scan_clk with
+# the others and its crossings are timed as ordinary paths.
+set trees [setting CHECK_TREES [expr {$mode eq "capture" ? "clk_root clk_half clk_qtr clk_reg" : "clk_root clk_half clk_qtr"}]]
 set gate_variant [setting CHECK_GATE_VARIANT 1]
 set passed 0
 set failed 0
@@ -43,8 +45,8 @@ proc stop {text} {
   exit 1
 }
 
-if {$mode ni {func shift}} {
-  stop "mode $mode is neither func nor shift"
+if {$mode ni {func shift capture}} {
+  stop "mode $mode is neither func, shift nor capture"
 }
 if {![dict exists {slow SS fast FF} $corner]} {
   stop "corner $corner is neither slow nor fast"
@@ -197,9 +199,10 @@ foreach command $exception_commands {
 # enable is held at 1, and then leaves every register behind the gate
 # unclocked. In shift both test ports are 1, so every such gate is open, and a
 # gate whose enables are left free passes every edge just as an open one does.
-# The value is therefore set on every other load of the port, past its buffers
-# and inverters, so the clock muxes still select scan_clk and the scan flops
-# still take their scan inputs.
+# In capture scan_mode alone is 1, and it holds the three tree gates open the
+# same way. The value is therefore set on every other load of the port, past
+# its buffers and inverters, so the clock muxes still select scan_clk and the
+# scan flops still follow scan_en.
 rename ::set_case_analysis ::session::set_case_analysis
 proc ::set_case_analysis {value objects} {
   set number [string map {one 1 zero 0 logic_1 1 logic_0 0} $value]
@@ -389,7 +392,7 @@ proc is_macro {cell} {
 # Trace a tree from its clock source to the first register or macro
 # Buffers, inverters and cells whose output carries a clock are passed through,
 # and the walk stops at the source of another tree. A clock port's own buffer
-# carries no clock in shift mode, which is why buffers pass regardless.
+# carries no clock in the test modes, which is why buffers pass regardless.
 proc tree_sinks {tree} {
   global tree_sources source_cells register_pins generator_pins
   set sinks [dict create registers {} macros {} others {}]
@@ -444,14 +447,14 @@ proc tree_sinks {tree} {
 
 # Name the clock that each tree carries in this mode
 proc tree_clock {tree} {
-  if {$::mode eq "shift"} {
+  if {$::mode in {shift capture}} {
     return scan_clk
   }
   return $tree
 }
 
 proc label {tree} {
-  if {$::mode eq "shift"} {
+  if {$::mode in {shift capture}} {
     return "$tree tree (scan_clk)"
   }
   return $tree

@@ -19,6 +19,10 @@ sdc = ["constraints/fext_func.sdc"]
 name = "shift"
 sdc = ["constraints/fext_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/fext_capture.sdc"]
+
 # Ports that the specification gives no budget
 [[timing.port]]
 name = "clk_sync"
@@ -30,6 +34,14 @@ load_ff = 5
 [[timing.port]]
 name = "*"
 modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
@@ -71,6 +83,18 @@ scheme = "other"
 from = ["rst_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "in shift every domain runs on scan_clk, and the tester holds both resets still while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "asynchronous port, asserted directly and released through the two-stage synchronizers, which run on scan_clk in capture"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+modes = ["capture"]
+reason = "asynchronous port, asserted directly and released through the two-stage synchronizer of the register port, which runs on scan_clk in capture"
 
 # Register port
 [[crossing]]
