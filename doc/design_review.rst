@@ -381,6 +381,20 @@ or run is not written or has not run yet.
      - The interface specification now states the 11th and 12th edges.
      - Resets run, block starts held through ``rst_n`` and 10 root edges
        past its release, at each reset length modulo 4 (passes)
+   * - VF-8
+     - With the clock gates closed from time 0 the root domain sees only its
+       synchronizer's two edges in reset. The sequencer's assertions
+       ``fwd_cmd_aligned``, ``errload_aligned``, ``hist_aligned`` and
+       ``gate_aligned`` then fail at the edge where ``rst_root`` falls,
+       because ``$stable`` compares the reset values with the unknown ones
+       sampled before the first edge. The estimates after that reset are
+       correct.
+     - Minor
+     - None yet. The RTL is frozen, and the assertions are switched off until
+       ``rst_root`` falls in the ECO 1 runs that start with the counter full.
+       This stays open.
+     - ECO 1 reset testbench with ``+keep_seq_assertions`` (fails as
+       described, on release 1.0 RTL too)
    * - CL-1
      - Capture was not in the modes table, and neither mode timed it.
      - Serious
