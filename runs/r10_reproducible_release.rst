@@ -112,6 +112,25 @@ both proofs. The clock trees are those of R9, so every clock check figure
 equals R9's.
 
 
+Run 2 was made the same way in a second clean clone of ``ac7add8`` with an
+empty build folder, after run 1 had ended. Its synthesized netlist, final DEF
+and parasitics equal run 1's byte for byte, its views and feed points equal
+the committed ones, and its release run ends the same way, with the same
+figures:
+
+.. code-block:: text
+
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  slack        42 of 42 items passed, 3366 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... cell_area_um2=25185 ... power_mw=118.46 setup_slack_ns=0.028204 hold_slack_ns=0.011195
+   SIGNOFF PASS fext: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check then passed on run 2's layout as well (``make signoff``
+ended with status 0): floorplan check, cell mix, scan shift through all 16
+chains, four-state check, clock check and crossing report in both modes at
+both corners with run 1's figures, bench monitors and both proofs.
+
 .. list-table:: Main figures, R9 and R10
    :header-rows: 1
    :widths: 40 30 30
