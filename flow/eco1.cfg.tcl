@@ -6,6 +6,8 @@
 set eco1(clamp_cell) AND2x2_ASAP7_75t_R
 set eco1(clamp_name) {u_line_clamp.g_bit\[%d\].u_and}
 set eco1(clamp_net) line_clamp_%d
+# In the synthesis netlist the port keeps its net, and the gate's input gets this one.
+set eco1(synth_data_net) line_data_%d
 set eco1(outputs) {}
 for {set bit 0} {$bit < 40} {incr bit} {
   lappend eco1(outputs) "line_est\[$bit\]"

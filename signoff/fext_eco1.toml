@@ -6,8 +6,7 @@ design = "eco/eco1/design.json"
 [vars]
 layout = "build/eco1/layout"
 
-# The patched RTL, synthesized by the base step in a folder of its own, from the
-# release constraints
+# The release synthesis netlist with the clamp spliced in, as the layout has it
 [files]
 synth = "build/eco1/synth/1_synth.v"
 def = "$layout/final.def"
@@ -22,6 +21,10 @@ sdc = ["build/eco1/src/constraints/fext_func.sdc"]
 name = "shift"
 sdc = ["build/eco1/src/constraints/fext_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["build/eco1/src/constraints/fext_capture.sdc"]
+
 # Ports that the specification gives no budget
 [[timing.port]]
 name = "clk_sync"
@@ -33,6 +36,14 @@ load_ff = 5
 [[timing.port]]
 name = "*"
 modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
@@ -74,6 +85,18 @@ scheme = "other"
 from = ["rst_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "in shift every domain runs on scan_clk, and the tester holds both resets still while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "asynchronous port, asserted directly and released through the two-stage synchronizers, which run on scan_clk in capture"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+modes = ["capture"]
+reason = "asynchronous port, asserted directly and released through the two-stage synchronizer of the register port, which runs on scan_clk in capture"
 
 # Register port
 [[crossing]]

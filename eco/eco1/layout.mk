@@ -19,16 +19,34 @@ ECO1_CAPTURE_START := $(if $(ECO1_CAPTURE_SDC),$(ECO1_CORNERS:%=$(ECO1_DIR)/capt
 
 eco1: eco1-layout eco1-capture eco1-synth
 
-# Synthesis of the patched RTL, by the base rule in a folder of its own
-# It reads the release constraints. The patched ones turn on the timer's clear
-# arcs, and before the reset trees are built that makes the resets look late,
-# so synthesis took the clock to be out of reach (252 ps short) and built a
-# slower netlist.
-ECO1_SYNTH_SDC := $(FUNC_SDC)
+# Synthesis netlist of the patched RTL
+# The release synthesis netlist with the clamp spliced in, as the layout has it.
+# A new synthesis of the patched RTL gives other gates in the twiddle
+# multipliers, and the equivalence proof of the layout against it left 343
+# registers undecided; against this netlist the proof meets the same
+# structure as the release's. The sign-off's rtl check compares the layout
+# with the patched RTL itself.
+ECO1_SYNTH_NETLIST := $(ECO1_SYNTH)/1_synth.v
+ECO1_SYNTH_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) $(CFG) flow/setup.tcl flow/eco1.cfg.tcl flow/eco1_synth.tcl
 
-eco1-synth: | eco1-src
-	@$(MAKE) --no-print-directory BUILD=$(ECO1_SYNTH) RTL="$(ECO1_RTL)" FUNC_SDC=$(ECO1_SYNTH_SDC) \
-	  THREADS=$(ECO1_THREADS) $(ECO1_SYNTH)/1_synth.v
+$(ECO1_SYNTH):
+	mkdir -p $@
+
+$(ECO1_SYNTH)/synth.key: private THREADS := $(ECO1_THREADS)
+$(ECO1_SYNTH)/synth.key: FORCE | $(ECO1_SYNTH)
+	@test -r $(SYNTH_NETLIST) || { echo "$(SYNTH_NETLIST) is missing: make or copy the release build first"; exit 1; }
+	$(call content_key,$(ECO1_SYNTH_INPUTS),$(PNR_VERSION))
+
+$(ECO1_SYNTH_NETLIST): private THREADS := $(ECO1_THREADS)
+$(ECO1_SYNTH_NETLIST): $(ECO1_SYNTH)/synth.key
+	@echo "ECO 1 on the release synthesis netlist"
+	FLOW_BUILD=$(ECO1_SYNTH) FLOW_SDC=$(FUNC_SDC) FLOW_SYNTH_START=$(SYNTH_NETLIST) FLOW_ECO1_NETLIST=$@.new \
+	  $(LAYOUT) -log $(ECO1_SYNTH)/1_synth_eco1.log flow/eco1_synth.tcl > /dev/null 2>&1 || \
+	  { tail -20 $(ECO1_SYNTH)/1_synth_eco1.log; exit 1; }
+	@grep -E '^Clamp gates spliced' $(ECO1_SYNTH)/1_synth_eco1.log
+	@mv $@.new $@
+
+eco1-synth: $(ECO1_SYNTH_NETLIST)
 
 $(ECO1_DIR):
 	mkdir -p $@
@@ -68,7 +86,8 @@ $(ECO1_DB): $(ECO1_DIR)/eco1.key $(ECO1_CAPTURE_START)
 # never looks for the stages before it.
 eco1-layout: $(ECO1_DB)
 	@$(MAKE) --no-print-directory BUILD=$(ECO1_DIR) THREADS=$(ECO1_THREADS) \
-	  FUNC_SDC=$(ECO1_FUNC_SDC) SHIFT_SDC=$(ECO1_SHIFT_SDC) -o $(ECO1_DB) views
+	  FUNC_SDC=$(ECO1_FUNC_SDC) SHIFT_SDC=$(ECO1_SHIFT_SDC) $(if $(ECO1_CAPTURE_SDC),CAPTURE_SDC=$(ECO1_CAPTURE_SDC)) \
+	  -o $(ECO1_DB) views
 
 # Capture-mode hold of the patched layout, one session a corner
 eco1-capture: private THREADS := $(ECO1_THREADS)
@@ -88,18 +107,44 @@ else
 endif
 
 # Equivalence of the patched layout's netlist with the patched RTL
-eco1-equiv: eco1-layout eco1-synth
-	EQUIV_STAGES=$(ECO1_SYNTH)/stages EQUIV_THREADS=$(ECO1_THREADS) \
+# The release synthesis stages serve as the proof's hints, as the layout's
+# netlist is the release's with the clamp spliced in.
+eco1-equiv: eco1-layout
+	EQUIV_STAGES=$(BUILD)/stages EQUIV_THREADS=$(ECO1_THREADS) \
 	  $(EQUIVALENCE) $(ECO1_DIR)/views/$(DESIGN)_logic.v eco/eco1/design.json $(ECO1_BUILD)/equiv
 
 # Copy the patched layout's views into the work tree, to be committed, after a
 # sign-off run on this build has passed
 ECO1_VIEWS := $(ECO1_DIR)/views
 ECO1_PUBLISHED := $(ECO1_VIEWS)/$(DESIGN).lef $(VIEW_CORNERS:%=$(ECO1_VIEWS)/$(DESIGN)_%.lib) \
-  $(ECO1_VIEWS)/$(DESIGN)_func.sdc $(ECO1_VIEWS)/$(DESIGN)_shift.sdc $(ECO1_VIEWS)/$(DESIGN)_pins.csv
+  $(ECO1_VIEWS)/$(DESIGN)_func.sdc $(ECO1_VIEWS)/$(DESIGN)_shift.sdc $(ECO1_VIEWS)/$(DESIGN)_capture.sdc \
+  $(ECO1_VIEWS)/$(DESIGN)_pins.csv
 
 .PHONY: eco1-publish
 
 eco1-publish: eco1-layout
 	mkdir -p views/eco1
 	cp $(ECO1_PUBLISHED) views/eco1/
+
+# Sign-off of the patched layout, then the project's own checks on it
+# make signoff runs this after the release's sign-off. The base rules run in the
+# ECO's folder with the patched constraints; the starting utilization of the
+# cell mix is the release floorplan's, which the ECO keeps.
+ECO1_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+ECO1_CHECKS := clock-check crossing-report cell-mix scan-shift check-views
+ECO1_CHECK_RUN ?=
+
+.PHONY: eco1-signoff eco1-own-checks
+
+eco1-signoff: eco1 $(FEEDS)
+	@status=0; signoff run signoff/fext_eco1.toml -j 4 $(ECO1_SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) --no-print-directory eco1-own-checks || status=1; exit $$status
+
+eco1-own-checks: eco1
+	@status=0; \
+	  $(MAKE) --no-print-directory eco1-tests || status=1; \
+	  $(MAKE) --no-print-directory eco1-equiv || status=1; \
+	  SCAN_SHIFT_OUT=$(ECO1_BUILD)/scan $(MAKE) --no-print-directory -k BUILD=$(ECO1_DIR) THREADS=$(ECO1_THREADS) \
+	    FUNC_SDC=$(ECO1_FUNC_SDC) SHIFT_SDC=$(ECO1_SHIFT_SDC) $(if $(ECO1_CAPTURE_SDC),CAPTURE_SDC=$(ECO1_CAPTURE_SDC)) \
+	    CELL_MIX_FLOORPLAN=$(BUILD)/2_floorplan.def CHECK_RUN="$(ECO1_CHECK_RUN)" -o $(ECO1_DB) $(ECO1_CHECKS) || status=1; \
+	  exit $$status

@@ -58,18 +58,31 @@ set_output_delay -clock clk_qtr -min 0 $line_outputs
 # Clock unit
 # Give clk_sync half a root period, since it comes from the port clock unit
 # beside clk_root.
-# Mean clock arrivals at the registers of the final layout, in ps
+# Register that each clock's port budgets count from, and its clock arrivals,
+# late and early, derated as the block's constraints derate them, in ps
 # Set fext_corner to SS, TT or FF before reading this file; SS is the default.
 if {![info exists ::fext_corner]} {
   set ::fext_corner SS
 }
-array set clock_arrival {
-  clk_reg,SS        275.6  clk_reg,TT        207.1  clk_reg,FF        168.5
-  clk_root,SS       267.0  clk_root,TT       202.6  clk_root,FF       168.1
+array set clock_reference {
+  clk_reg,SS {u_regs.u_ack_sync.q$_SDFF_PP0_/CLK}
+  clk_reg,TT {u_regs.reg_rdata[7]$_DFFE_PP_/CLK}
+  clk_reg,FF {u_regs.req_wdata[0]$_DFFE_PP_/CLK}
+  clk_root,SS {u_bank[2].u_core.window_words[0][7]$_SDFFE_PP0P_/CLK}
+  clk_root,TT {u_bank[1].u_core.u_grad_mul.p_im[15]$_SDFF_PP0_/CLK}
+  clk_root,FF {u_bank[3].u_core.window_words[2][23]$_SDFFE_PP0P_/CLK}
+}
+array set clock_late {
+  clk_reg,SS        295.2  clk_reg,TT        221.5  clk_reg,FF        179.8
+  clk_root,SS       291.0  clk_root,TT       220.0  clk_root,FF       182.2
+}
+array set clock_early {
+  clk_reg,SS        255.9  clk_reg,TT        192.8  clk_reg,FF        157.1
+  clk_root,SS       242.9  clk_root,TT       185.1  clk_root,FF       154.0
 }
 set root_outside [list -clock clk_root]
-set_input_delay {*}$root_outside -max [expr {444 + $clock_arrival(clk_root,$::fext_corner)}] [get_ports clk_sync]
-set_input_delay {*}$root_outside -min [expr {0 + $clock_arrival(clk_root,$::fext_corner)}] [get_ports clk_sync]
+set_input_delay {*}$root_outside -max [expr {444 + $clock_late(clk_root,$::fext_corner)}] [get_ports clk_sync]
+set_input_delay {*}$root_outside -min [expr {0 + $clock_early(clk_root,$::fext_corner)}] [get_ports clk_sync]
 
 # Bound rst_n to one clk_root period and drop its hold check, because the
 # port is asynchronous and reaches only the reset synchronizers.
@@ -93,12 +106,12 @@ set_false_path -from [get_ports rst_n] -to [all_registers -data_pins]
 # Register port
 set reg_outside [list -clock clk_reg]
 set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_input_delay {*}$reg_outside -max [expr {8000 + $clock_arrival(clk_reg,$::fext_corner)}] $reg_inputs
-set_input_delay {*}$reg_outside -min [expr {0 + $clock_arrival(clk_reg,$::fext_corner)}] $reg_inputs
+set_input_delay {*}$reg_outside -max [expr {8000 + $clock_late(clk_reg,$::fext_corner)}] $reg_inputs
+set_input_delay {*}$reg_outside -min [expr {0 + $clock_early(clk_reg,$::fext_corner)}] $reg_inputs
 
 set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay {*}$reg_outside -max [expr {8000 - $clock_arrival(clk_reg,$::fext_corner)}] $reg_outputs
-set_output_delay {*}$reg_outside -min [expr {0 - $clock_arrival(clk_reg,$::fext_corner)}] $reg_outputs
+set_output_delay {*}$reg_outside -reference_pin [get_pins $clock_reference(clk_reg,$::fext_corner)] -max 8000 $reg_outputs
+set_output_delay {*}$reg_outside -reference_pin [get_pins $clock_reference(clk_reg,$::fext_corner)] -min 0 $reg_outputs
 
 # Bound rst_reg_n to one clk_reg period and drop its hold check, because the
 # port is asynchronous and reaches only the clk_reg reset synchronizer.

@@ -26,23 +26,32 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Scan and data ports
-# Mean clock arrivals at the registers of the final layout, in ps
+# Register that each clock's port budgets count from, and its clock arrivals,
+# late and early, derated as the block's constraints derate them, in ps
 # Set fext_corner to SS, TT or FF before reading this file; SS is the default.
 if {![info exists ::fext_corner]} {
   set ::fext_corner SS
 }
-array set clock_arrival {
-  scan_clk,SS       361.0  scan_clk,TT       260.9  scan_clk,FF       207.1
+array set clock_reference {
+  scan_clk,SS {u_inv_xform.est[2][70]$_DFFE_PP_/CLK}
+  scan_clk,TT {u_fwd_xform.u_dft16.line_re[1][3][6]$_DFF_P_/CLK}
+  scan_clk,FF {u_fwd_xform.f_im[2][9]$_DFF_P_/CLK}
+}
+array set clock_late {
+  scan_clk,SS       389.9  scan_clk,TT       282.0  scan_clk,FF       223.4
+}
+array set clock_early {
+  scan_clk,SS       331.8  scan_clk,TT       240.1  scan_clk,FF       190.9
 }
 set scan_outside [list -clock scan_clk]
 set data_inputs [get_ports {scan_in[*] clk_sync line_dec[*] line_err[*] line_in_valid
   line_block_start reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_input_delay {*}$scan_outside -max [expr {5000 + $clock_arrival(scan_clk,$::fext_corner)}] $data_inputs
-set_input_delay {*}$scan_outside -min [expr {0 + $clock_arrival(scan_clk,$::fext_corner)}] $data_inputs
+set_input_delay {*}$scan_outside -max [expr {5000 + $clock_late(scan_clk,$::fext_corner)}] $data_inputs
+set_input_delay {*}$scan_outside -min [expr {0 + $clock_early(scan_clk,$::fext_corner)}] $data_inputs
 
 set data_outputs [get_ports {scan_out[*] line_est[*] line_est_valid reg_ack reg_rdata[*]}]
-set_output_delay {*}$scan_outside -max [expr {5000 - $clock_arrival(scan_clk,$::fext_corner)}] $data_outputs
-set_output_delay {*}$scan_outside -min [expr {0 - $clock_arrival(scan_clk,$::fext_corner)}] $data_outputs
+set_output_delay {*}$scan_outside -reference_pin [get_pins $clock_reference(scan_clk,$::fext_corner)] -max 5000 $data_outputs
+set_output_delay {*}$scan_outside -reference_pin [get_pins $clock_reference(scan_clk,$::fext_corner)] -min 0 $data_outputs
 
 # Resets
 # Bound both resets to one scan_clk period and drop their hold checks. In shift
