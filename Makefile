@@ -172,7 +172,8 @@ SIGNOFF_ARGS ?=
 signoff: $(FINAL_GDS) views $(FEEDS)
 	cp $(SYNTH_NETLIST) $(BUILD)/synth.v
 	@status=0; signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) own-checks || status=1; exit $$status
+	  $(MAKE) own-checks || status=1; \
+	  $(MAKE) eco1-signoff || status=1; exit $$status
 
 # Checks of the placed design
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config $(CFG) \
@@ -219,6 +220,7 @@ clock-check: $(CHECK_SESSIONS:%=$(CHECK_DIR)/clock_%.pass)
 $(CHECK_DIR)/clock_%.pass: $(CHECK_INPUTS) scripts/clock_check.tcl | $(CHECK_DIR)
 	@echo "Clock check of $(DESIGN), $(call check_mode,$*) mode, $(call check_corner,$*) corner"
 	@status=0; CHECK_MODE=$(call check_mode,$*) CHECK_CORNER=$(call check_corner,$*) \
+	  CHECK_SDC=$(call mode_sdc,$(call check_mode,$*)) CHECK_FUNC_SDC=$(FUNC_SDC) \
 	  CHECK_DEF=$(BUILD)/final.def CHECK_WORK=$(CHECK_DIR) \
 	  $(CHECK_TIMER) scripts/clock_check.tcl > $(CHECK_DIR)/clock_$*.log 2>&1 || status=$$?; \
 	  $(call check_verdict,$(CHECK_DIR)/clock_$*.log); \
@@ -234,13 +236,16 @@ crossing-report: $(CHECK_SESSIONS:%=$(CHECK_DIR)/crossings_%.tsv) scripts/crossi
 $(CHECK_DIR)/crossings_%.tsv: $(CHECK_INPUTS) scripts/crossing_report.tcl | $(CHECK_DIR)
 	@echo "Crossings of $(DESIGN), $(call check_mode,$*) mode, $(call check_corner,$*) corner"
 	@rm -f $@; CHECK_MODE=$(call check_mode,$*) CHECK_CORNER=$(call check_corner,$*) \
+	  CHECK_SDC=$(call mode_sdc,$(call check_mode,$*)) CHECK_FUNC_SDC=$(FUNC_SDC) \
 	  CHECK_DEF=$(BUILD)/final.def CHECK_WORK=$(CHECK_DIR) CHECK_RESULT=$@ \
 	  $(CHECK_TIMER) scripts/crossing_report.tcl > $(CHECK_DIR)/crossings_$*.log 2>&1 || true; \
 	  $(call check_verdict,$(CHECK_DIR)/crossings_$*.log); \
 	  if [ ! -s $@ ]; then echo "crossing report $* wrote no results, log in $(CHECK_DIR)/crossings_$*.log"; exit 1; fi
 
+CELL_MIX_FLOORPLAN = $(BUILD)/2_floorplan.def
+
 cell-mix: $(FINAL_DB)
-	python3 scripts/cell_mix.py --config $(CFG) --def $(BUILD)/final.def --floorplan $(BUILD)/2_floorplan.def
+	python3 scripts/cell_mix.py --config $(CFG) --def $(BUILD)/final.def --floorplan $(CELL_MIX_FLOORPLAN)
 
 scan-shift: $(FINAL_DB)
 	bash scripts/scan_shift.sh $(BUILD)/final.v
