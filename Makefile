@@ -66,8 +66,8 @@ RUN_KEY = threads=$(THREADS) kit=$(KIT_SUM)
 
 define content_key
 	@test -r $(SDC_HELPER) && test -d $(PLATFORM)/lib/NLDM || { echo "the kit or $(SDC_HELPER) is missing"; exit 1; }
-	@{ echo "$(2) $(RUN_KEY)"; cat $(1) | sha256sum; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
+	@new=$@.new.$$$$; { echo "$(2) $(RUN_KEY)"; cat $(1) | sha256sum; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 $(BUILD)/synth.key: $(RTL) $(FUNC_SDC) $(CFG) tools/synth.tcl FORCE | $(BUILD)
@@ -169,10 +169,14 @@ feeds: $(FEEDS)
 # The whole sign-off, then the own checks, each run even when the other fails
 SIGNOFF_ARGS ?=
 
+# Cores for a sign-off run, and own checks run side by side
+SIGNOFF_JOBS ?= 4
+CHECK_JOBS ?= 4
+
 signoff: $(FINAL_GDS) views $(FEEDS)
 	cp $(SYNTH_NETLIST) $(BUILD)/synth.v
-	@status=0; signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) own-checks || status=1; \
+	@status=0; signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) -j $(CHECK_JOBS) own-checks || status=1; \
 	  $(MAKE) eco1-signoff || status=1; exit $$status
 
 # Checks of the placed design
