@@ -113,8 +113,8 @@ eco1-equiv: eco1-layout
 	EQUIV_STAGES=$(BUILD)/stages EQUIV_THREADS=$(ECO1_THREADS) \
 	  $(EQUIVALENCE) $(ECO1_DIR)/views/$(DESIGN)_logic.v eco/eco1/design.json $(ECO1_BUILD)/equiv
 
-# Copy the patched layout's views into the work tree, to be committed, after a
-# sign-off run on this build has passed
+# Copy the patched layout's views and crossing report into the work tree, to be
+# committed, after a sign-off run on this build has passed
 ECO1_VIEWS := $(ECO1_DIR)/views
 ECO1_PUBLISHED := $(ECO1_VIEWS)/$(DESIGN).lef $(VIEW_CORNERS:%=$(ECO1_VIEWS)/$(DESIGN)_%.lib) \
   $(ECO1_VIEWS)/$(DESIGN)_func.sdc $(ECO1_VIEWS)/$(DESIGN)_shift.sdc $(ECO1_VIEWS)/$(DESIGN)_capture.sdc \
@@ -123,8 +123,10 @@ ECO1_PUBLISHED := $(ECO1_VIEWS)/$(DESIGN).lef $(VIEW_CORNERS:%=$(ECO1_VIEWS)/$(D
 .PHONY: eco1-publish
 
 eco1-publish: eco1-layout
-	mkdir -p views/eco1
+	mkdir -p views/eco1 doc/reports
 	cp $(ECO1_PUBLISHED) views/eco1/
+	@test -r $(ECO1_DIR)/reports/crossing_report.rst || { echo "no crossing report of the ECO layout: run make eco1-own-checks first"; exit 1; }
+	cp $(ECO1_DIR)/reports/crossing_report.rst doc/reports/crossing_report_eco1.rst
 
 # Sign-off of the patched layout, then the project's own checks on it
 # make signoff runs this after the release's sign-off. The base rules run in the
