@@ -166,18 +166,32 @@ $(FEEDS): $(FINAL_DB) scripts/feed_points.py
 
 feeds: $(FEEDS)
 
-# The whole sign-off, then the own checks, each run even when the other fails
+# Each sign-off run and each check runs even when another fails.
 SIGNOFF_ARGS ?=
 
-# Cores for a sign-off run, and own checks run side by side
+# Sign-off of the release layout and of ECO 1, with the own checks of both
+# The ECO is laid out first. The two sign-off runs then follow one another,
+# while the own checks of both layouts run beside them, CHECK_JOBS at a time.
+# A sign-off run takes most of the memory, so the checks are the ones that the
+# kernel stops first if memory runs out; a stopped check fails the target.
 SIGNOFF_JOBS ?= 4
-CHECK_JOBS ?= 4
+CHECK_JOBS ?= 2
+SIGNOFF_CHECKS_LOG := $(BUILD)/reports/own_checks.log
 
 signoff: $(FINAL_GDS) views $(FEEDS)
 	cp $(SYNTH_NETLIST) $(BUILD)/synth.v
-	@status=0; signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) -j $(CHECK_JOBS) own-checks || status=1; \
-	  $(MAKE) eco1-signoff || status=1; exit $$status
+	$(MAKE) --no-print-directory eco1
+	@mkdir -p $(dir $(SIGNOFF_CHECKS_LOG))
+	@status=0; \
+	  ( echo 1000 > /proc/self/oom_score_adj 2>/dev/null; checks=0; \
+	    $(MAKE) --no-print-directory -j $(CHECK_JOBS) own-checks || checks=1; \
+	    $(MAKE) --no-print-directory eco1-own-checks || checks=1; \
+	    echo "own checks: exit $$checks"; exit $$checks ) > $(SIGNOFF_CHECKS_LOG) 2>&1 & checks=$$!; \
+	  signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  signoff run signoff/fext_eco1.toml -j $(SIGNOFF_JOBS) $(ECO1_SIGNOFF_ARGS) || status=1; \
+	  wait $$checks || status=1; \
+	  echo "Own checks of both layouts ($(SIGNOFF_CHECKS_LOG)):"; cat $(SIGNOFF_CHECKS_LOG); \
+	  exit $$status
 
 # Checks of the placed design
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config $(CFG) \

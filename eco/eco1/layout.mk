@@ -142,15 +142,12 @@ eco1-signoff: eco1 $(FEEDS)
 	@status=0; signoff run signoff/fext_eco1.toml -j $(SIGNOFF_JOBS) $(ECO1_SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) --no-print-directory eco1-own-checks || status=1; exit $$status
 
-# The ECO's tests and its equivalence proof run beside the layout checks.
+# The ECO's tests, its equivalence proof, then the layout checks
 eco1-own-checks: eco1
-	@mkdir -p $(ECO1_BUILD)
-	@$(MAKE) --no-print-directory eco1-tests > $(ECO1_BUILD)/own_tests.log 2>&1 & tests=$$!; \
-	  $(MAKE) --no-print-directory eco1-equiv > $(ECO1_BUILD)/own_equiv.log 2>&1 & equiv=$$!; \
-	  status=0; \
+	@status=0; \
+	  $(MAKE) --no-print-directory eco1-tests || { status=1; echo "ECO 1 tests FAILED"; }; \
+	  $(MAKE) --no-print-directory eco1-equiv || { status=1; echo "ECO 1 equivalence FAILED"; }; \
 	  SCAN_SHIFT_OUT=$(ECO1_BUILD)/scan $(MAKE) --no-print-directory -k -j $(CHECK_JOBS) BUILD=$(ECO1_DIR) THREADS=$(ECO1_THREADS) \
 	    FUNC_SDC=$(ECO1_FUNC_SDC) SHIFT_SDC=$(ECO1_SHIFT_SDC) $(if $(ECO1_CAPTURE_SDC),CAPTURE_SDC=$(ECO1_CAPTURE_SDC)) \
 	    CELL_MIX_FLOORPLAN=$(BUILD)/2_floorplan.def CHECK_RUN="$(ECO1_CHECK_RUN)" -o $(ECO1_DB) $(ECO1_CHECKS) || status=1; \
-	  wait $$tests || { status=1; echo "ECO 1 tests FAILED"; }; cat $(ECO1_BUILD)/own_tests.log; \
-	  wait $$equiv || { status=1; echo "ECO 1 equivalence FAILED"; }; cat $(ECO1_BUILD)/own_equiv.log; \
 	  exit $$status
