@@ -406,8 +406,11 @@ or run is not written or has not run yet.
        at SS and FF.
      - Sign-off's timing and crossing groups on the R10 layout with the
        capture mode (all pass: hold +38.2 ps at SS and +11.2 ps at FF, no
-       miss, so ECO 1 adds no delay cell). A whole sign-off run with the
-       capture mode has not been made yet.
+       miss, so ECO 1 adds no delay cell). Whole sign-off run R12 of the ECO
+       configuration with the capture mode (SIGNOFF PASS, 63 slack items:
+       capture hold +38.2 ps at SS, +11.2 ps at FF); the clock check and
+       crossing report pass in capture at SS and FF on the R12 layout.
+       Closed.
    * - CL-2
      - After ``rst_n`` the gates open at any phase to the DSP's clock.
      - Minor
@@ -419,9 +422,14 @@ or run is not written or has not run yet.
        gates close before any domain has had an edge, and the line outputs
        are unknown during that reset.
      - Minor
-     - Stated in the plan and the interface specification. Every domain is
-       reset at its first two edges after the release.
-     - A two-state run with the counter preset full (planned)
+     - Fixed in release 1.1 by ECO 1: a clamp at the 41 line outputs, opened
+       by the qtr reset synchronizer's second stage, which ``rst_n`` clears
+       with no clock edge (EC rows). Every domain is still reset at its first
+       two edges after the release.
+     - ECO 1 reset testbench and four-state run with the counter forced full
+       at time 0 (``make eco1-tests``, pass; seven bad clamps rejected by
+       ``make eco1-cases``), sign-off's bench and gate-level runs of the ECO
+       with the port check (run R12, 24 of 24). Closed.
    * - CL-4
      - A gate enable that follows the asynchronous ``rst_src`` could change
        near a source edge and cut a pulse.
@@ -542,7 +550,8 @@ or run is not written or has not run yet.
        ps (888.9 ps port to pin once the output delay is taken off) and
        cut ``rst_n`` from register data pins, each with its reason.
      - ECO 1 layout, ``rst_n`` to ``line_est[29]`` 354 ps at SS, slack 534.7
-       ps (flow timing). Sign-off's timing of the ECO passes.
+       ps (flow timing). Sign-off's timing of the ECO passes in whole run
+       R12.
    * - EC-3
      - The planned bounds of 100 cells and 150 nets do not fit together: the
        clamp alone is 50 cells and 92 nets, so 30 capture delay cells would
@@ -560,7 +569,12 @@ or run is not written or has not run yet.
      - Listed in the plan with a functional test pattern: ``rst_n`` low for
        32 root cycles with all 41 pins read as 0, then 0 until the first
        valid estimate.
-     - Reset testbench of ECO 1 on RTL (passes). Not run on the netlist.
+     - Reset testbench of ECO 1 on RTL (passes). On the ECO's final
+       netlist only sign-off's gate-level runs of the bench, whose resets
+       run checks the pins at 0 from one root period after ``rst_n`` falls
+       (R12, 24 of 24 items pass); the reset testbench itself, the
+       counter-full start and the tester pattern were not run on the
+       netlist.
    * - EC-5
      - No planned test starts with the reset edge counter full, which is the
        case behind the ECO, so a clamp tied open would pass every check.

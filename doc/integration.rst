@@ -7,7 +7,35 @@ macros inside. You place it as a macro in the PHY top, join its supplies from
 M8 and route to its pins at the edges. This guide tells you which views to
 read and how they were made. The figures below are those of run R10, the
 release run of release 1.0.1 (commit ``ac7add8``), which a clean checkout's
-``make signoff`` rebuilds exactly.
+``make signoff`` rebuilds exactly, unless they name another run.
+
+Release 1.1 (ECO 1)
+===================
+
+Release 1.1 is the 1.0.1 layout with ECO 1: a 2-input AND gate in front of
+each of the 41 line output port buffers, so that ``line_est`` and
+``line_est_valid`` read 0 from at most one clk_root period after ``rst_n``
+falls, with no clock edge, at power-up too (interface specification, reset
+table). Its views are in ``views/eco1`` and are built by ``make eco1`` into
+``build/eco1/layout/views``, with the same files as below. What changes for
+you against release 1.0.1 (run R12):
+
+- The abstract and the pin order are byte for byte those of release 1.0.1.
+- The timing models add the gate to the line outputs' clock-to-output arcs
+  (``line_est_valid`` at SS, smallest load and slew: 405.7 ps against
+  379.5 ps in release 1.0.1), and have combinational arcs from ``rst_n`` to
+  the line outputs. The model check passes within 0.81 ps of the block.
+- ``fext_func.sdc`` of the ECO bounds ``rst_n`` to the line pins by
+  3198.9 ps, which is 888.9 ps port to pin once the timer has taken off the
+  2.31 ns output delay. It sets ``sta_preset_clear_arcs_enabled`` to 1, which
+  is global: in your session it turns on every preset and clear arc, and the
+  file then cuts ``rst_n`` from all register data pins of the block. Read it
+  in a session of the block's own, or check that the switch does not change
+  your other paths.
+- Do not use the word sampled in the clk_qtr cycle in which ``rst_n`` falls:
+  the gates fall asynchronously, each at its own time.
+- A capture mode file, ``fext_capture.sdc``, is added; release 1.0.1's
+  ``views/`` now has one as well.
 
 Views
 =====
