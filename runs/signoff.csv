@@ -1,19 +1,19 @@
 name,figure,value
 fext,bench_latency_qtr_cycles,52
 fext,bench_root_cycles_per_block,89
-fext,cell_area_um2,25200.3
+fext,cell_area_um2,25185.4
 fext,core_area_um2,47676.1
 fext,die_area_um2,49574.6
-fext,excepted_endpoints,296
-fext,exceptions,16
-fext,hold_slack_ns,0.011536
+fext,excepted_endpoints,320
+fext,exceptions,20
+fext,hold_slack_ns,0.011195
 fext,max_delays_ns,35.8889
 fext,period_ns,0.8889
-fext,power_mw,118.483
-fext,setup_slack_ns,0.030627
+fext,power_mw,118.458
+fext,setup_slack_ns,0.028204
 fext,synth_cells,156786
-fext,timed_endpoints,110234
-fext,wire_length_um,837094
+fext,timed_endpoints,165351
+fext,wire_length_um,837509
 fext-eco1,bench_latency_qtr_cycles,52
 fext-eco1,bench_root_cycles_per_block,89
 fext-eco1,cell_area_um2,25189.5
