@@ -411,7 +411,10 @@ or run is not written or has not run yet.
        capture hold +38.2 ps at SS, +11.2 ps at FF); the clock check and
        crossing report pass in capture at SS and FF on the R12 layout.
        Run R13 in a clean clone: both configurations with capture end in
-       SIGNOFF PASS (the ECO's with the release bars). Closed.
+       SIGNOFF PASS (the ECO's with the release bars). Run R14, the
+       release 1.1 run (``make signoff`` in a clean clone): both
+       configurations with capture end in SIGNOFF PASS with the release
+       bars. Closed.
    * - CL-2
      - After ``rst_n`` the gates open at any phase to the DSP's clock.
      - Minor
