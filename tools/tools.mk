@@ -13,3 +13,6 @@ VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $
 
 # Equivalence of a layout netlist with the RTL
 EQUIVALENCE = tools/equiv.sh
+
+# Timing sessions that read the layout database, which only the layout tool reads
+DB_TIMER = laypnr -no_init -no_splash -exit -threads $(TIMER_THREADS)
