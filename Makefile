@@ -1,6 +1,7 @@
 # Palomar-FEXT implementation
 
 DESIGN := fext
+DESIGN_JSON ?= design.json
 THREADS := 8
 BUILD := build/$(DESIGN)
 RTL ?= rtl/fext_pkg.sv $(filter-out rtl/fext_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -31,9 +32,10 @@ ECO_DB := $(BUILD)/eco.odb
 GDS_MERGE = klayout -zz -r flow/gds.py
 GDS_VERSION := $(shell klayout -v 2>/dev/null)
 
-.PHONY: publish formal formal-cases monitors final-picture feeds all synth floorplan gplace place picture ci-flow check-floorplan check-floorplan-cases cts route final gds eco \
-  signoff views check-views check-views-cases clean FORCE \
-  own-checks clock-check crossing-report cell-mix scan-shift fourstate clamp-tests clamp-cases equivalence exception-compare gate-enables check-own-cases
+.PHONY: publish formal formal-cases monitors final-picture feeds all synth floorplan gplace place picture ci-flow check-floorplan check-floorplan-cases check-spares check-spares-cases cts route final gds eco \
+  signoff signoff-base signoff-pair signoff-beside views check-views check-views-cases clean FORCE \
+  own-checks clock-check crossing-report cell-mix scan-shift fourstate clamp-tests clamp-cases equivalence exception-compare gate-enables check-own-cases \
+  excepted-endpoints excepted-endpoints-cases
 .DELETE_ON_ERROR:
 
 all: place
@@ -76,7 +78,7 @@ $(BUILD)/synth.key: $(RTL) $(FUNC_SDC) $(CFG) tools/synth.tcl FORCE | $(BUILD)
 $(BUILD)/floorplan.key: $(SYNTH_NETLIST) $(FUNC_SDC) $(CFG) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl FORCE
 	$(call content_key,$(filter-out FORCE,$^),$(PNR_VERSION))
 
-$(BUILD)/gplace.key: $(FLOORPLAN_DB) $(FUNC_SDC) $(CFG) flow/setup.tcl flow/gplace.tcl flow/pins.tcl flow/scan.tcl FORCE
+$(BUILD)/gplace.key: $(FLOORPLAN_DB) $(FUNC_SDC) $(CFG) flow/setup.tcl flow/gplace.tcl flow/pins.tcl flow/scan.tcl flow/spares.tcl FORCE
 	$(call content_key,$(filter-out FORCE,$^),$(PNR_VERSION))
 
 $(BUILD)/place.key: $(GPLACE_DB) $(FUNC_SDC) $(CFG) flow/setup.tcl flow/place.tcl FORCE
@@ -169,24 +171,43 @@ feeds: $(FEEDS)
 # Each sign-off run and each check runs even when another fails.
 SIGNOFF_ARGS ?=
 
-# Sign-off of the layout, with the own checks beside it
-# The own checks run CHECK_JOBS at a time. A sign-off run takes most of the
-# memory, so the checks are the ones that the kernel stops first if memory
-# runs out; a stopped check fails the target.
+# Sign-off of both configurations, one after the other, each with its own checks
+# beside it
+# The own checks run CHECK_JOBS at a time beside sign-off's SIGNOFF_JOBS. The
+# memory watch samples the machine every two seconds over the pair and writes
+# the peak to the reports folder, so that the plan of jobs can be judged
+# against the machine. Nothing else may run on the machine meanwhile: a check
+# that the kernel stops for memory fails the target.
 SIGNOFF_JOBS ?= 4
 CHECK_JOBS ?= 2
-SIGNOFF_CHECKS_LOG := $(BUILD)/reports/own_checks.log
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+OWN_CHECKS ?= own-checks
+SIGNOFF_REPORTS := $(BUILD)/reports
+SIGNOFF_CHECKS_LOG := $(SIGNOFF_REPORTS)/own_checks.log
+SIGNOFF_MEMORY_LOG := $(SIGNOFF_REPORTS)/memory.log
 
-signoff: $(FINAL_GDS) views $(FEEDS)
+signoff: signoff-base
+
+signoff-base: $(FINAL_GDS) views $(FEEDS)
 	cp $(SYNTH_NETLIST) $(BUILD)/synth.v
-	@mkdir -p $(dir $(SIGNOFF_CHECKS_LOG))
+	@$(MAKE) --no-print-directory signoff-pair
+
+signoff-pair:
+	@mkdir -p $(SIGNOFF_REPORTS)
+	@rm -f $(SIGNOFF_MEMORY_LOG)
+	@status=0; \
+	  bash scripts/memory_watch.sh $(SIGNOFF_MEMORY_LOG) $(MAKE) --no-print-directory signoff-beside || status=1; \
+	  echo "Own checks ($(SIGNOFF_CHECKS_LOG)):"; cat $(SIGNOFF_CHECKS_LOG); \
+	  cat $(SIGNOFF_MEMORY_LOG); \
+	  exit $$status
+
+signoff-beside:
 	@status=0; \
 	  ( echo 1000 > /proc/self/oom_score_adj 2>/dev/null; checks=0; \
-	    $(MAKE) --no-print-directory -k -j $(CHECK_JOBS) own-checks || checks=1; \
+	    $(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(OWN_CHECKS) || checks=1; \
 	    echo "own checks: exit $$checks"; exit $$checks ) > $(SIGNOFF_CHECKS_LOG) 2>&1 & checks=$$!; \
-	  signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	  wait $$checks || status=1; \
-	  echo "Own checks ($(SIGNOFF_CHECKS_LOG)):"; cat $(SIGNOFF_CHECKS_LOG); \
 	  exit $$status
 
 # Checks of the placed design
@@ -227,7 +248,7 @@ check_verdict = grep -E '^(PASS|FAIL) |^    |^[0-9]+ passed, [0-9]+ failed$$' $(
 $(CHECK_DIR):
 	mkdir -p $@
 
-own-checks: check-floorplan cell-mix scan-shift fourstate clamp-tests netlist-reset clock-check gate-enables crossing-report exception-compare check-views equivalence monitors formal
+own-checks: check-floorplan check-spares cell-mix scan-shift fourstate clamp-tests netlist-reset clock-check gate-enables crossing-report exception-compare excepted-endpoints check-views equivalence monitors formal
 
 clock-check: $(CHECK_SESSIONS:%=$(CHECK_DIR)/clock_%.pass)
 
@@ -287,17 +308,91 @@ $(CHECK_DIR)/crossings_%.tsv: $(CHECK_INPUTS) scripts/crossing_report.tcl | $(CH
 exception-compare: $(FINAL_DB)
 	bash scripts/exception_compare.sh $(BUILD) $(CHECK_DIR)/exception
 
+# Excepted endpoints
+# Every endpoint that each exception reaches, by mode and corner, with the
+# exception's reason. Sign-off counts the exceptions of each mode at SS alone,
+# so the slow corner's total must equal the figures that runs/signoff.csv
+# records for the design. The sessions run two at a time, on two threads each.
+TIMER_THREADS := 2
+EXCEPTED_CORNERS ?= slow typical fast
+EXCEPTED_SDCS = func=$(FUNC_SDC) shift=$(SHIFT_SDC) capture=$(CAPTURE_SDC)
+RECORD_NAME ?= $(DESIGN)
+signoff_figure = $(shell awk -F, '$$1 == "$(RECORD_NAME)" && $$2 == "$(1)" {print $$3}' runs/signoff.csv)
+EXCEPTED_TOTAL ?= $(call signoff_figure,excepted_endpoints)
+EXCEPTED_COUNT ?= $(call signoff_figure,exceptions)
+EXCEPTED_CASES := $(CHECK_DIR)/excepted_cases
+excepted_run = EXCEPTED_TIMER="$(DB_TIMER)" EXCEPTED_SDCS="$(1)" EXCEPTED_CORNERS="$(2)" bash scripts/excepted_endpoints.sh
+excepted_rejected = if $(2) $(EXCEPTED_CASES)/$(1) $(3) $(EXCEPTED_COUNT) > $(EXCEPTED_CASES)/$(1).log 2>&1; then \
+  echo "$(1): accepted, but must fail"; exit 1; fi; \
+  grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$$' $(EXCEPTED_CASES)/$(1).log || { echo "$(1): stopped without a verdict"; exit 1; }; \
+  echo "$(1): rejected as it must be"; grep -E '^ *FAIL ' $(EXCEPTED_CASES)/$(1).log | head -3
+
+excepted-endpoints: $(FINAL_DB) scripts/excepted_endpoints.tcl scripts/excepted_endpoints.sh | $(CHECK_DIR)
+	$(call excepted_run,$(EXCEPTED_SDCS),$(EXCEPTED_CORNERS)) $(BUILD) $(CHECK_DIR) $(EXCEPTED_TOTAL) $(EXCEPTED_COUNT)
+
+# Each case must be rejected: the clamp's bound set in a loop, a layout folder
+# without its database, parasitics cut off midway, and a total one above
+# sign-off's figure.
+excepted-endpoints-cases: $(FINAL_DB) scripts/excepted_endpoints.tcl scripts/excepted_endpoints.sh \
+  tests/cases/excepted_hidden_bound.sed
+	@rm -rf $(EXCEPTED_CASES)
+	@mkdir -p $(EXCEPTED_CASES)/no_layout $(EXCEPTED_CASES)/cut_parasitics
+	@sed -f tests/cases/excepted_hidden_bound.sed $(FUNC_SDC) > $(EXCEPTED_CASES)/hidden_bound.sdc
+	@if cmp -s $(FUNC_SDC) $(EXCEPTED_CASES)/hidden_bound.sdc; then echo "hidden_bound: the recipe changed nothing"; exit 1; fi
+	@ln -s $(abspath $(FINAL_DB)) $(EXCEPTED_CASES)/cut_parasitics/final.odb
+	@head -c 20000000 $(BUILD)/final.spef > $(EXCEPTED_CASES)/cut_parasitics/final.spef
+	@$(call excepted_rejected,hidden_bound,$(call excepted_run,func=$(EXCEPTED_CASES)/hidden_bound.sdc,slow) $(BUILD),$(EXCEPTED_TOTAL))
+	@$(call excepted_rejected,no_layout,$(call excepted_run,$(EXCEPTED_SDCS),slow) $(EXCEPTED_CASES)/no_layout,$(EXCEPTED_TOTAL))
+	@$(call excepted_rejected,cut_parasitics,$(call excepted_run,func=$(FUNC_SDC),slow) $(EXCEPTED_CASES)/cut_parasitics,$(EXCEPTED_TOTAL))
+	@$(call excepted_rejected,total_off,$(call excepted_run,$(EXCEPTED_SDCS),slow) $(BUILD),$(shell expr $(EXCEPTED_TOTAL) + 1))
+
 CELL_MIX_FLOORPLAN = $(BUILD)/2_floorplan.def
 
 cell-mix: $(FINAL_DB)
 	python3 scripts/cell_mix.py --config $(CFG) --def $(BUILD)/final.def --floorplan $(CELL_MIX_FLOORPLAN)
 
 scan-shift: $(FINAL_DB)
-	bash scripts/scan_shift.sh $(BUILD)/final.v
+	SCAN_SHIFT_OUT=$(BUILD)/scan bash scripts/scan_shift.sh $(BUILD)/final.v
+
+# Spare cells of the final layout
+# Largest distance, in um, from the standard-cell area to a complete spare set
+SPARE_DISTANCE ?= 25
+CHECK_SPARES = python3 scripts/check_spares.py --lef $(PLATFORM)/lef --target $(SPARE_DISTANCE)
+spares_summary = sed -n -e '/^Summary$$/,$$p' -e '/^FAIL cannot read/,$$p' $(1)
+
+check-spares: $(FINAL_DB) | $(CHECK_DIR)
+	@echo "Spare cells of $(DESIGN)"
+	@status=0; $(CHECK_SPARES) $(BUILD)/final.def > $(CHECK_DIR)/spares.log 2>&1 || status=$$?; \
+	  $(call spares_summary,$(CHECK_DIR)/spares.log); \
+	  if [ $$status -ne 0 ]; then echo "spare check FAILED, log in $(CHECK_DIR)/spares.log"; exit 1; fi
+
+# The good layout must pass, then each case edits it into a bad one that the
+# check must reject. A case's DEF is as large as the layout's, so it is removed
+# once its log is written.
+SPARE_CASES := $(sort $(wildcard tests/cases/spares_*.sed))
+
+check-spares-cases: $(FINAL_DB) | $(CHECK_DIR)
+	@$(CHECK_SPARES) $(BUILD)/final.def > $(CHECK_DIR)/spares_good.log 2>&1 || \
+	  { echo "spares_good: rejected, but must pass"; grep -E '^FAIL ' $(CHECK_DIR)/spares_good.log; exit 1; }
+	@echo "spares_good: accepted as it must be"
+	@status=0; for recipe in $(SPARE_CASES); do \
+	  name=$$(basename $$recipe .sed); \
+	  sed -f $$recipe $(BUILD)/final.def > $(CHECK_DIR)/$$name.def; \
+	  if cmp -s $(BUILD)/final.def $(CHECK_DIR)/$$name.def; then \
+	    echo "$$name: the recipe changed nothing"; status=1; \
+	  elif $(CHECK_SPARES) $(CHECK_DIR)/$$name.def > $(CHECK_DIR)/$$name.log 2>&1; then \
+	    echo "$$name: accepted, but must fail"; status=1; \
+	  elif $(call check_rejected,$(CHECK_DIR)/$$name.log); then \
+	    echo "$$name: rejected as it must be"; \
+	  else \
+	    echo "$$name: stopped without a verdict"; status=1; \
+	  fi; \
+	  rm -f $(CHECK_DIR)/$$name.def; \
+	done; exit $$status
 
 # Equivalence of the final logic netlist with the RTL, the synthesis stages as hints
 equivalence: $(FINAL_DB) views
-	EQUIV_STAGES=$(BUILD)/stages EQUIV_THREADS=4 $(EQUIVALENCE) $(VIEWS)/$(DESIGN)_logic.v design.json $(BUILD)/equiv
+	EQUIV_STAGES=$(BUILD)/stages EQUIV_THREADS=4 $(EQUIVALENCE) $(VIEWS)/$(DESIGN)_logic.v $(DESIGN_JSON) $(BUILD)/equiv
 
 fourstate: $(RTL)
 	bash scripts/fourstate.sh
@@ -509,7 +604,7 @@ publish: $(PUBLISHED_VIEWS) $(FEEDS) crossing-report
 # counter full, once for each power-up value of sync_q. Each case edits a
 # copy of the netlist into a bad clamp that every run must reject with a
 # verdict of its own.
-NETLIST_RESET := build/netlist
+NETLIST_RESET := $(BUILD)/netlist
 NETLIST_RESET_CASES := $(sort $(wildcard tests/cases/netlist_*.sed))
 
 .PHONY: netlist-reset netlist-reset-cases

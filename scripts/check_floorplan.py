@@ -293,9 +293,12 @@ def main():
     scan_cell = settings["scan_cell"]
     plain = [name for name, entry in placed["components"].items()
              if matches(entry[0], scan_flops) and not matches(name, unscanned)]
-    scanned = {name for name, entry in placed["components"].items() if entry[0] == scan_cell}
-    checker.check(not plain, f"{len(scanned)} scan flops, {len(plain)} functional flops left unscanned" +
-                  ("" if not plain else ": " + ", ".join(plain[:5])))
+    # Spare flops hold no state until a change uses them, so no chain passes them
+    spares = {name for name, entry in placed["components"].items()
+              if entry[0] == scan_cell and name.startswith("spare_ff_")}
+    scanned = {name for name, entry in placed["components"].items() if entry[0] == scan_cell} - spares
+    checker.check(not plain, f"{len(scanned)} scan flops, {len(plain)} functional flops left unscanned, "
+                  f"{len(spares)} spare flops off the chains" + ("" if not plain else ": " + ", ".join(plain[:5])))
     net_of = {}
     loads = {}
     for net, connections in placed["nets"].items():

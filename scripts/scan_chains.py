@@ -154,8 +154,14 @@ def main():
         text = handle.read()
     instances, aliases, chains = parse_netlist(text)
     loads = build_loads(instances, aliases)
-    flops_total = sum(1 for inst in instances.values() if SCAN_FLOP.match(inst["cell"]))
-    print(f"scan chains: {chains} scan inputs, {flops_total} scan flops", flush=True)
+    # Leave out the spare flops that no change has used: their scan input is
+    # still on their own tie net, so no chain passes through them
+    spares = [name for name, inst in instances.items() if SCAN_FLOP.match(inst["cell"])
+              and name.strip().lstrip("\\").startswith("spare_ff_")
+              and inst["pins"].get("SI", "").strip().lstrip("\\") == name.strip().lstrip("\\") + "_lo"]
+    flops_total = sum(1 for inst in instances.values() if SCAN_FLOP.match(inst["cell"])) - len(spares)
+    print(f"scan chains: {chains} scan inputs, {flops_total} scan flops, {len(spares)} unused spare flops left out",
+          flush=True)
     if chains == 0:
         print("scan chains: no scan_in port found")
         return 1
