@@ -186,7 +186,11 @@ SIGNOFF_REPORTS := $(BUILD)/reports
 SIGNOFF_CHECKS_LOG := $(SIGNOFF_REPORTS)/own_checks.log
 SIGNOFF_MEMORY_LOG := $(SIGNOFF_REPORTS)/memory.log
 
-signoff: signoff-base
+signoff:
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-base || status=1; \
+	  $(MAKE) --no-print-directory eco2-signoff || status=1; \
+	  exit $$status
 
 signoff-base: $(FINAL_GDS) views $(FEEDS)
 	cp $(SYNTH_NETLIST) $(BUILD)/synth.v
@@ -691,3 +695,5 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+include eco/eco2/tests.mk
+include eco/eco2/layout.mk
