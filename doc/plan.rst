@@ -1594,3 +1594,201 @@ The four-state check after reset covers the new enables. Each is a register
 output, or a function of registers, that the domain's reset clears, and the
 buffer gates are open while ``rst_root`` is asserted.
 
+
+Release 1.3: spare cells
+========================
+
+Release 1.2 has no spare cells, so a change after its base layers are made
+needs a full mask set for each of the eight blocks on the chip. Release 1.3
+lays release 1.2 out again with spare cells, so that a late functional change
+costs only metal and via masks. The RTL, the constraints, the testbench and
+the model are release 1.2's, and the spares are added by the layout flow.
+
+Mix and count
+-------------
+
+A complete set is one of each cell below, with its inputs tied low through
+the set's own TIELO. The kit has no MUX2, so an AO22 with one of the set's
+inverters on the select serves as one. The AOI22 and OAI22 also give a NAND2
+or NOR2 with a tied input, and the TIEHI gives a constant 1 for any input
+that a change must hold high.
+
+.. list-table:: Spare set
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx1``, ``INVx4``
+     - 2, 1
+     - Inversion, a mux select, a stronger driver
+   * - ``BUFx2``, ``BUFx4f``
+     - 1, 1
+     - Repeaters on a long new net, hold delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - General logic
+   * - ``AND2x2``, ``OR2x2``
+     - 1, 1
+     - Gating and merging into an existing term
+   * - ``AOI22x1``, ``OAI22x1``, ``AO22x1``
+     - 1, 1, 1
+     - Mux and two-level logic
+   * - ``XOR2x1``
+     - 1
+     - Parity and compare
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1, 1
+     - The set's tie net, and a spare constant 1
+
+The 96 sets hold 1,632 cells. The spare flops are 40 ``SDFHx1``, the chain
+cell, each with a TIELO of its own on D, SI and SE: 16 on clk_root, 12 on
+clk_half, 8 on clk_qtr and 4 on clk_reg, more where a clock's registers
+spread wider. The 1,712 spares are 1.1% of the 157,809 cells of the
+synthesized netlist, the usual guide of about 1%.
+
+Placement
+---------
+
+The sets stand on a grid of 8 columns and 12 rows over the core, one at the
+middle of each grid cell, so the pitch is 21.45 um across and 23.06 um up.
+A grid point that falls on a macro or within 1 um of one moves to the
+nearest point outside it. Without macros, the farthest point of the core is
+15.8 um from a set, half the diagonal of a grid cell. The target is that no
+point of the core outside the macros is more than 25 um from a complete set,
+which allows for the sets moved off the macros. ``make check-spares``
+measures it on the final layout.
+
+The spare flops stand among the registers of their own clock. The first
+stands at the register nearest the centre of that clock's registers, and
+each next one at the register farthest from the flops already placed, so
+that the largest distance from any register to a spare flop of its clock
+is small.
+
+The spares are added after the first global placement, once the scan chains
+are stitched, at their points with placed status. Detailed placement then
+legalizes them with the rest of the design, and they do not count in the
+starting utilization: the outline is still sized from the synthesized
+netlist at 53%.
+
+Clocking of the spare flops
+---------------------------
+
+A spare flop can be a sink of its clock's tree from the start, or have its
+clock pin tied and be connected to the tree by the change. Connecting it
+later means new wire on a clock net, with skew and insertion that were never
+balanced, and a change to a leaf net that may run on M5 or above. A sink
+from the start is balanced by the tree builder like any register and costs
+the clock pin's internal power at the full rate of its clock. With 40 flops
+this is about 0.03 mW (1.23 uW a root flop, 0.7 uW a half flop, 0.31 uW a
+qtr flop, from the Release 1.2 breakdown), so every spare flop hangs from
+the ungated root net of its tree from the start.
+
+Ties and keeping
+----------------
+
+Every spare input is tied through a tie cell, never straight to a rail, so
+that a change moves the pin to a signal net in metal alone. Outputs are
+left open. The flow marks every spare logic cell, tie cell and tie net
+``dont_touch`` as soon as they are made, so that repair, buffering and
+resizing leave them alone through placement, the tree, routing and the
+repair stage. The spare flops cannot be marked, because the tree builder
+refuses a sink that may not be touched. They are left free, and no repair
+acts on them, since their data pins carry a constant and their outputs are
+open.
+
+Scan
+----
+
+The spare flops are not on the chains in the base, since they hold no state.
+A change that uses one stitches it into the chain of its own tree in metal,
+ahead of the nearest chain flop of that tree, so the chain gains one flop
+and one inversion. The shift simulation traces the chains from the final
+netlist, so it runs at the new lengths.
+
+Release 1.3: ECO 2
+==================
+
+ECO 2 makes CTRL[11:8] into MUTE[3:0] and sets ID to 0xFE02, as a change of
+metal and vias only on release 1.3's routed layout. The interface
+description gives the function, and the change lives in the patch set
+``eco/eco2``.
+
+Logic
+-----
+
+MUTE is four clk_root registers beside CTRL, written with it and cleared by
+``rst_root``. Each bit passes through one clk_qtr register, ``line_pass``,
+which holds its inverse, and each victim's ten clamp gates take the AND of
+``qtr_open`` and that register, so a word at the pins is either the whole
+estimate or 0. The register needs no reset: the clamp is closed until the
+qtr domain leaves reset, and by then it holds the inverse of MUTE. The
+root-to-qtr path is an ordinary path between related clocks, timed over one
+clk_root period, and needs no exception.
+
+MUTE and the ID's new low bits are read on the clk_reg side of the register
+port, where ``reg_rdata`` takes ``root_rdata``. The root side's read path to
+``root_rdata`` had about 110 ps to spare, less than two spare gates and the
+wire to the nearest spare set take, while the clk_reg side has a 20 ns
+period. The root side still reads CTRL[11:8] as 0 and ID as 0xFE01, and the
+clk_reg side ORs MUTE into bits 11 to 8 of a CTRL read and sets bits 1 and 0
+of an ID read to 10. MUTE then crosses from clk_root to clk_reg like
+``root_rdata``: it changes only when the root side serves a CTRL write or
+resets, and no write can be served while a read is in flight, so it is still
+when the clk_reg side takes it after the synchronized acknowledge. The
+existing bound of one clk_reg period on clk_root to clk_reg paths covers it.
+
+.. list-table:: ECO 2 on spare cells
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Function
+     - Spare cells
+   * - MUTE[p] register
+     - One clk_root spare flop, an AO22 that selects the written bit or the
+       held one with an inverter for the select's other phase, and a NOR2
+       that clears it on ``rst_root``, all from the set nearest the flop
+   * - ``line_pass[p]``
+     - One clk_qtr spare flop, its D on the inverse output of MUTE[p]
+   * - Victim clamp
+     - A NOR2 of the inverse of ``qtr_open`` and the register's inverse
+       output, which drives the ten gates' open inputs. Where a gate's open
+       net runs on M5, an AND2 gates its data input instead
+   * - Read back of MUTE
+     - A NOR2 of the CTRL read select and MUTE[p], ORed into the D input of
+       ``reg_rdata[8+p]``
+   * - ID 0xFE02
+     - An AND2 that clears ``reg_rdata[0]`` and an OR2 that sets
+       ``reg_rdata[1]`` on an ID read
+   * - Read selects
+     - NAND2 and inverter chains that join the existing decodes of the
+       address, the read bit, the port state, the acknowledge and the two
+       resets
+   * - Long nets
+     - A spare buffer beside the driver of any net with a load more than
+       30 um away, and one every 60 um along the way
+
+The change is found in the routed netlist by function, not by name.
+``scripts/eco2_patch.py`` simulates the netlist on random register states,
+biased so that every address decode is often true, and finds the nets that
+carry the CTRL write enable, the decodes that the read selects are made of,
+the root reset and the clamp's open signal. It takes the nearest free spare
+of each kind, buffers the far loads, and stitches each new flop into the
+chain of its own tree ahead of the nearest chain flop. It refuses to touch a
+net whose wiring reaches M5, since every net that gains or loses a pin is
+routed again. The equivalence check of the routed netlist against the
+synthesized ECO RTL then proves the result, register by register.
+
+Routing
+-------
+
+Every net that gains or loses a pin loses its wiring and is routed again on
+M2 to M4. The router moves neighbouring wires when it routes, whatever their
+status, so it runs in a scratch session read from the edited DEF in which
+every other net is a special net whose shapes are exactly its old wires.
+The changed nets' new wiring is then put into the edited database, and the
+router's check runs over the whole block. ``make eco2-wiring`` compares the
+result with the base: every unchanged net must keep its wiring and
+connections, and no shape or via may be added or removed on M5 to M9 or V4
+to V9.
