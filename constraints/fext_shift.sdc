@@ -40,6 +40,7 @@ set_output_delay {*}$scan_outside -min 0 $data_outputs
 # Resets
 # Bound both resets to one scan_clk period and drop their hold checks. In shift
 # they bypass the synchronizers and reach the synchronous resets directly, and
-# the tester holds them still while it shifts.
+# rst_n also reaches the 41 line outputs through the line clamp. The tester
+# holds both still while it shifts.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
