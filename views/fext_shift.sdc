@@ -33,15 +33,15 @@ if {![info exists ::fext_corner]} {
   set ::fext_corner SS
 }
 array set clock_reference {
-  scan_clk,SS {u_bank[3].u_core.h_buffer[13][10]$_SDFFE_PP0P_/CLK}
-  scan_clk,TT {u_bank[0].u_core.return_words[3][43]$_SDFFE_PP0P_/CLK}
-  scan_clk,FF {u_bank[3].u_core.h_buffer[0][6]$_SDFFE_PP0P_/CLK}
+  scan_clk,SS {u_xbar.fwd_word_q[2][40]$_DFFE_PP_/CLK}
+  scan_clk,TT {u_bank[1].u_core.h_buffer[3][24]$_SDFFE_PP0P_/CLK}
+  scan_clk,FF {u_xbar.fwd_word_q[2][16]$_DFFE_PP_/CLK}
 }
 array set clock_late {
-  scan_clk,SS       364.8  scan_clk,TT       266.0  scan_clk,FF       214.1
+  scan_clk,SS       390.2  scan_clk,TT       286.0  scan_clk,FF       226.8
 }
 array set clock_early {
-  scan_clk,SS       306.8  scan_clk,TT       226.0  scan_clk,FF       181.3
+  scan_clk,SS       336.3  scan_clk,TT       243.3  scan_clk,FF       196.4
 }
 set scan_outside [list -clock scan_clk]
 set data_inputs [get_ports {scan_in[*] clk_sync line_dec[*] line_err[*] line_in_valid
@@ -56,6 +56,7 @@ set_output_delay {*}$scan_outside -reference_pin [get_pins $clock_reference(scan
 # Resets
 # Bound both resets to one scan_clk period and drop their hold checks. In shift
 # they bypass the synchronizers and reach the synchronous resets directly, and
-# the tester holds them still while it shifts.
+# rst_n also reaches the 41 line outputs through the line clamp. The tester
+# holds both still while it shifts.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]

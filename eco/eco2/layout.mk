@@ -77,13 +77,21 @@ eco2-layout: $(ECO2_DB) $(ECO2_SRC)/.done
 
 endif
 
+# Publish the ECO's views and crossing report beside the base's
+ECO2_SUB = $(MAKE) --no-print-directory BUILD=$(ECO2_DIR) FUNC_SDC=$(ECO2_FUNC_SDC) SHIFT_SDC=$(ECO2_SHIFT_SDC) \
+  CAPTURE_SDC=$(ECO2_CAPTURE_SDC) DESIGN_JSON=eco/eco2/design.json RECORD_NAME=fext-eco2 -o $(ECO2_DB)
+
+eco2-publish: eco2-layout
+	@$(ECO2_SUB) crossing-report
+	mkdir -p views/eco2
+	cp $(PUBLISHED_VIEWS:$(BUILD)/%=$(ECO2_DIR)/%) views/eco2/
+	cp $(ECO2_DIR)/reports/crossing_report.rst doc/reports/crossing_report_eco2.rst
+
 # Sign-off of ECO 2 with its own checks beside it, by the base rules in the ECO's folder
 ECO2_BASE_DIR := build/$(DESIGN)
 
 eco2-signoff: eco2-layout eco2-synth
-	@$(MAKE) --no-print-directory BUILD=$(ECO2_DIR) FUNC_SDC=$(ECO2_FUNC_SDC) SHIFT_SDC=$(ECO2_SHIFT_SDC) \
-	  CAPTURE_SDC=$(ECO2_CAPTURE_SDC) DESIGN_JSON=eco/eco2/design.json RECORD_NAME=fext-eco2 \
-	  SIGNOFF_CONFIG=signoff/fext_eco2.toml OWN_CHECKS=eco2-own-checks -o $(ECO2_DB) signoff-pair
+	@$(ECO2_SUB) SIGNOFF_CONFIG=signoff/fext_eco2.toml OWN_CHECKS=eco2-own-checks signoff-pair
 
 # Own checks of the ECO layout
 # The spares are reported, not judged, since the change has used some of them.
@@ -104,4 +112,4 @@ eco2-wiring: $(FINAL_DB) | $(CHECK_DIR)
 	  > $(CHECK_DIR)/wiring.log 2>&1 || { tail -20 $(CHECK_DIR)/wiring.log; exit 1; }
 	@tail -8 $(CHECK_DIR)/wiring.log
 
-.PHONY: eco2-signoff eco2-own-checks eco2-spares eco2-wiring
+.PHONY: eco2-signoff eco2-publish eco2-own-checks eco2-spares eco2-wiring

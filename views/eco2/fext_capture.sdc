@@ -1,0 +1,66 @@
+# Palomar-FEXT scan capture mode, standalone, written by flow/views_sdc.tcl from the final layout
+
+# Hold scan_mode high and scan_en low: every clock mux selects scan_clk, the
+# three tree gates are held open by their test enable, the bank and engine
+# gates follow their enables, and every scan flop takes its D input.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# scan_clk
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the memories by 10%, because the kit gives them a typical view only.
+set typical_only [get_lib_cells {*/fakeram_32x46 */fakeregfile_32x46 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late 1.10 -cell_delay $typical_only
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Scan and data ports
+# Give the data ports the shift budgets. The tester drives and strobes them on
+# scan_clk in both test modes, and half a scan_clk period is far more than any
+# functional budget of these ports.
+# Register that each clock's port budgets count from, and its clock arrivals,
+# late and early, derated as the block's constraints derate them, in ps
+# Set fext_corner to SS, TT or FF before reading this file; SS is the default.
+if {![info exists ::fext_corner]} {
+  set ::fext_corner SS
+}
+array set clock_reference {
+  scan_clk,SS {u_bank[1].u_core.x_buffer[11][23]$_SDFFE_PP0P_/CLK}
+  scan_clk,TT {u_bank[3].u_core.sum_im[10]$_SDFFE_PP0P_/CLK}
+  scan_clk,FF {u_bank[2].u_core.return_words[0][40]$_SDFFE_PP0P_/CLK}
+}
+array set clock_late {
+  scan_clk,SS       393.3  scan_clk,TT       285.2  scan_clk,FF       227.6
+}
+array set clock_early {
+  scan_clk,SS       333.2  scan_clk,TT       244.1  scan_clk,FF       195.6
+}
+set scan_outside [list -clock scan_clk]
+set data_inputs [get_ports {scan_in[*] clk_sync line_dec[*] line_err[*] line_in_valid
+  line_block_start reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$scan_outside -max [expr {5000 + $clock_late(scan_clk,$::fext_corner)}] $data_inputs
+set_input_delay {*}$scan_outside -min [expr {0 + $clock_early(scan_clk,$::fext_corner)}] $data_inputs
+
+set data_outputs [get_ports {scan_out[*] line_est[*] line_est_valid reg_ack reg_rdata[*]}]
+set_output_delay {*}$scan_outside -reference_pin [get_pins $clock_reference(scan_clk,$::fext_corner)] -max 5000 $data_outputs
+set_output_delay {*}$scan_outside -reference_pin [get_pins $clock_reference(scan_clk,$::fext_corner)] -min 0 $data_outputs
+
+# Resets
+# Bound both resets to one scan_clk period and drop their hold checks. As in
+# functional mode the ports are asynchronous and reach only the asynchronous
+# clears of the reset synchronizers, which run on scan_clk here, and rst_n
+# reaches the 41 line outputs through the line clamp.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n rst_reg_n}]
+set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
