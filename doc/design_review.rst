@@ -14,7 +14,10 @@ ECO 1 by a reviewer who had only the requirements and the plan, before the
 ECO was built. The RV rows are findings of a review of release 1.1, and the
 PR rows come from a review of the power recovery plan of release 1.2 by a
 reviewer who had only the requirements, the plan and the measured table of
-run R15, before the change was laid out. Every row gives the fix now in the
+run R15, before the change was laid out. RV-5 to RV-7 are findings of a
+review of release 1.2, and the SP and E2 rows are what the work on release
+1.3's spare cells and ECO 2 found, by its own runs and by the independent
+verification of the ECO's testbench. Every row gives the fix now in the
 design plan and the test or run that covers it.
 
 The testbench has eight tests: workload, converge, resets, regs, framing,
@@ -722,6 +725,102 @@ or run is not written or has not run yet.
      - The floorplan step sizes the core from the netlist it is given at 53%
        starting utilization.
      - Cell mix (starting utilization within 2 points) in the release run
+   * - RV-5
+     - R18's ``make signoff`` ended with exit 1: the kernel stopped two own
+       check sessions for memory while the landing checks ran beside the
+       release run, and they passed only in a second run.
+     - Minor
+     - ``make signoff`` runs one configuration's sign-off at a time, four
+       jobs, with its own checks beside it two at a time, and
+       ``scripts/memory_watch.sh`` writes the machine's peak memory over the
+       pair to ``reports/memory.log``. Nothing else may run on the machine
+       during it.
+     - Runs R20 and R21 (peaks in their records); the release run of both
+       configurations must end with exit 0 (planned)
+   * - RV-6
+     - 287 of release 1.2's 607 excepted endpoints were traced only by count.
+     - Minor
+     - ``make excepted-endpoints`` lists every excepted endpoint by
+       exception, mode and corner with the exception's reason and must equal
+       sign-off's count. It is an own check of every sign-off run. The 287
+       are the 41 line outputs under seven exception lines.
+     - Run R19 (release 1.2, 607 listed, equal to sign-off line by line);
+       ``make excepted-endpoints-cases`` (four bad inputs rejected)
+   * - RV-7
+     - Sign-off reports ``frozen``, ``antenna``, ``levels`` and ``faults``
+       as not applicable, and the README did not say why.
+     - Minor
+     - The README's Status section gives each reason as sign-off's report
+       states it.
+     - README
+   * - SP-1
+     - A spare flop that is a clock sink from the start costs clock power
+       and joins the tree's balance, while one tied off and joined in an ECO
+       would need new wire on a clock net.
+     - Minor
+     - Every spare flop is a sink of its tree from the start (design plan,
+       "Clocking of the spare flops"). The 40 flops draw 0.033 mW.
+     - Run R20: power 87.88 mW against 87.90 for release 1.2, skew and
+       insertion within their limits with the spares included
+   * - SP-2
+     - The unused spare flops are scan flops on no chain, which the floorplan
+       check and the chain trace counted as unscanned.
+     - Minor
+     - Both leave out a spare flop whose scan input is still on its own tie
+       net, and say how many they left out. A flop that a change uses must be
+       on a chain.
+     - ``make check-floorplan`` and ``make scan-shift`` on both layouts
+   * - E2-1
+     - ``rst_n`` now reaches the 40 estimate pins through one more gate, the
+       victim's NOR2, before the clamp gate.
+     - Minor
+     - None needed. The clamp's bound of one clk_root period port to pin
+       still holds, and the ECO adds no exception for it.
+     - Sign-off slack and ``make exception-compare`` on the ECO layout (run
+       R21)
+   * - E2-2
+     - MUTE passes from clk_root to clk_qtr in any root cycle, not only in a
+       ``ph_qtr`` cycle as the design plan's "Phase enables" asks of
+       crossbar transfers.
+     - Minor
+     - Accepted: the root-to-qtr path is timed over one clk_root period with
+       no exception, and the qtr register is the only load. A multicycle
+       exception on root-to-qtr paths would break it, and must not be added.
+     - Sign-off slack on the ECO layout (run R21)
+   * - E2-3
+     - ``line_pass`` has no reset and relies on the clock edges of the reset
+       or the one that opens the clamp.
+     - Minor
+     - The clamp is closed until the qtr domain leaves reset, and by then
+       ``line_pass`` holds the inverse of MUTE, which ``rst_root`` clears.
+     - ``make eco2-tests`` reset run, four-state check of the patched RTL in
+       both starts, ``make netlist-reset`` on the ECO layout (run R21)
+   * - E2-4
+     - The first patch took the qtr reset synchronizer's output for the
+       inverse of ``qtr_open``, because the script compared against the
+       wrong function.
+     - Serious
+     - Fixed in ``scripts/eco2_patch.py``. Sign-off's equivalence check
+       rejected that layout: 40 of 58 outputs differed from the synthesized
+       ECO RTL.
+     - Sign-off equiv on the ECO layout (passes since the fix)
+   * - E2-5
+     - The root side's read path had about 110 ps to spare, too little for
+       the read-back and ID gates at the nearest spare sets (misses of up to
+       54 ps).
+     - Minor
+     - MUTE and the ID's low bits are read on the clk_reg side, where the
+       period is 20 ns, and the ECO RTL says so. MUTE crosses to
+       ``reg_rdata`` as a qualified crossing beside ``root_rdata``.
+     - Sign-off crossings, slack and equiv on the ECO layout
+   * - E2-6
+     - ECO 2 uses 86 spares, 38 of them buffers, and leaves 68 of 96 sets
+       complete, with a largest distance of 47.1 um to one.
+     - Minor
+     - Accepted for this change: the buffers keep the spares' weak outputs
+       and the long new nets off the old paths. A later change has fewer
+       spares near the register port and the west line outputs.
+     - ``make eco2-spares`` (report)
 
 Mutant survivors
 ================

@@ -7,7 +7,62 @@ macros inside. You place it as a macro in the PHY top, join its supplies from
 M8 and route to its pins at the edges. This guide tells you which views to
 read and how they were made. The figures below are those of release 1.2,
 whose layout a clean checkout's ``make signoff`` rebuilds exactly (runs R17
-and R18), unless they name another run.
+and R18), unless they name another run. Release 1.3 changes none of them
+by more than the section below states.
+
+Release 1.3
+===========
+
+Release 1.3 is release 1.2 laid out again with 1,712 spare cells spread
+over the core, and ECO 2 is the first change made on it with metal and via
+masks only. For you the base of release 1.3 is release 1.2 with the same
+outline, pins and pin order, the same abstract byte for byte and new timing
+models. The spares draw 0.033 mW.
+
+ECO 2 (configuration ``fext-eco2``) adds MUTE[3:0] in CTRL[11:8] and reads
+ID 0xFE02 (interface description, "Muting"). It is made on release 1.3's
+layout with spare cells and wiring on M2 to M4 alone. The views of the ECO
+layout are in ``views/eco2``.
+
+.. list-table:: Views of ECO 2 against the release 1.3 base
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - View
+     - Changes
+     - Note
+   * - ``fext.lef``, ``fext_pins.csv``
+     - no
+     - Equal byte for byte: outline, pins, obstructions and pin order
+   * - Feed points (``signoff/fext.feeds.toml``)
+     - no
+     - The grid is untouched
+   * - GDS
+     - yes
+     - Masks V1, M2, V2, M3, V3 and M4 change; M1, the base layers and
+       every mask from V4 up are the base's
+   * - ``fext.v``, ``fext_logic.v``
+     - yes
+     - 86 spare cells are connected; no cell is added, removed, moved or
+       resized
+   * - SPEF
+     - yes
+     - 159 nets are routed again
+   * - ``fext_SS.lib``, ``fext_TT.lib``, ``fext_FF.lib``
+     - yes
+     - Compared at each arc's largest table entry at SS, the clock-to-output
+       arcs of ``line_est`` grow by 117 to 258 ps,
+       since the latest path to each pin now starts at the victim's clk_qtr
+       register, and ``rst_n`` to ``line_est`` by up to 258 ps (bit 38). Both
+       stay within the line budget and the clamp's bound. ``reg_rdata``
+       moves by up to 3.3 ps, ``line_est_valid`` by 24 ps earlier, and the
+       clk_reg minimum period grows by 327 ps, far below 20 ns. Every other
+       arc moves by less than 1.1 ps. Time ECO 2 at the top with these
+       models, not the base's
+   * - ``fext_func.sdc``, ``fext_shift.sdc``, ``fext_capture.sdc``
+     - yes
+     - The clock arrivals as numbers and the registers named in their
+       comments; the constraints are the same
 
 Release 1.2
 ===========
