@@ -35,7 +35,7 @@ GDS_VERSION := $(shell klayout -v 2>/dev/null)
 .PHONY: publish formal formal-cases monitors final-picture feeds all synth floorplan gplace place picture ci-flow check-floorplan check-floorplan-cases check-spares check-spares-cases cts route final gds eco \
   signoff signoff-base signoff-pair signoff-beside views check-views check-views-cases clean FORCE \
   own-checks clock-check crossing-report cell-mix scan-shift fourstate clamp-tests clamp-cases equivalence exception-compare gate-enables check-own-cases \
-  excepted-endpoints excepted-endpoints-cases
+  excepted-endpoints excepted-endpoints-cases worst-paths
 .DELETE_ON_ERROR:
 
 all: place
@@ -306,6 +306,27 @@ $(CHECK_DIR)/crossings_%.tsv: $(CHECK_INPUTS) scripts/crossing_report.tcl | $(CH
 	  $(CHECK_TIMER) scripts/crossing_report.tcl > $(CHECK_DIR)/crossings_$*.log 2>&1 || true; \
 	  $(call check_verdict,$(CHECK_DIR)/crossings_$*.log); \
 	  if [ ! -s $@ ]; then echo "crossing report $* wrote no results, log in $(CHECK_DIR)/crossings_$*.log"; exit 1; fi
+
+# Worst setup path at SS and hold path at FF of each clock and each pair of the
+# related clocks, in every mode, beside sign-off's slack at the same end from
+# the timing tables of the last sign-off run of the configuration
+SIGNOFF_OUT ?= build/signoff/$(RECORD_NAME)
+WORST_PATHS := $(SIGNOFF_REPORTS)/worst_paths.txt
+
+worst-paths: $(CHECK_SESSIONS:%=$(CHECK_DIR)/paths_%.txt) scripts/worst_paths.py
+	@test -d $(SIGNOFF_OUT)/timing || { echo "no sign-off timing tables in $(SIGNOFF_OUT)"; exit 1; }
+	python3 scripts/worst_paths.py --signoff $(SIGNOFF_OUT)/timing --own $(CHECK_DIR) \
+	  --modes "func shift capture" > $(WORST_PATHS)
+	@echo "Worst paths in $(WORST_PATHS)"
+
+$(CHECK_DIR)/paths_%.txt: $(CHECK_INPUTS) scripts/worst_paths.tcl | $(CHECK_DIR)
+	@echo "Worst paths of $(DESIGN), $(call check_mode,$*) mode, $(call check_corner,$*) corner"
+	@CHECK_MODE=$(call check_mode,$*) CHECK_CORNER=$(call check_corner,$*) \
+	  CHECK_SDC=$(call mode_sdc,$(call check_mode,$*)) CHECK_FUNC_SDC=$(FUNC_SDC) \
+	  CHECK_DEF=$(BUILD)/final.def CHECK_WORK=$(CHECK_DIR) CHECK_RESULT=$@.new \
+	  $(CHECK_TIMER) scripts/worst_paths.tcl > $(CHECK_DIR)/paths_$*.log 2>&1 || \
+	  { tail -5 $(CHECK_DIR)/paths_$*.log; exit 1; }
+	@mv $@.new $@
 
 # The clamp's bound against the constraints without it, in every mode at both
 # corners, and the broadened bounds that must be rejected
