@@ -1,16 +1,16 @@
 name,figure,value
 fext,bench_latency_qtr_cycles,52
 fext,bench_root_cycles_per_block,89
-fext,cell_area_um2,25320.8
+fext,cell_area_um2,25375.7
 fext,core_area_um2,47493.6
 fext,die_area_um2,49388.5
 fext,excepted_endpoints,607
 fext,exceptions,21
-fext,hold_slack_ns,0.011608
+fext,hold_slack_ns,0.011391
 fext,max_delays_ns,39.0878
 fext,period_ns,0.8889
-fext,power_mw,87.9007
-fext,setup_slack_ns,0.043696
+fext,power_mw,87.8802
+fext,setup_slack_ns,0.034504
 fext,synth_cells,157797
 fext,timed_endpoints,165435
-fext,wire_length_um,845935
+fext,wire_length_um,850834
