@@ -73,7 +73,7 @@ $(ECO2_DB): $(ECO2_DIR)/eco.key
 # never looks for the stages before it.
 eco2-layout: $(ECO2_DB) $(ECO2_SRC)/.done
 	@$(MAKE) --no-print-directory BUILD=$(ECO2_DIR) FUNC_SDC=$(ECO2_FUNC_SDC) SHIFT_SDC=$(ECO2_SHIFT_SDC) \
-	  CAPTURE_SDC=$(ECO2_CAPTURE_SDC) -o $(ECO2_DB) views
+	  CAPTURE_SDC=$(ECO2_CAPTURE_SDC) -o $(ECO2_DB) views feeds
 
 endif
 
