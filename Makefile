@@ -185,6 +185,8 @@ OWN_CHECKS ?= own-checks
 SIGNOFF_REPORTS := $(BUILD)/reports
 SIGNOFF_CHECKS_LOG := $(SIGNOFF_REPORTS)/own_checks.log
 SIGNOFF_MEMORY_LOG := $(SIGNOFF_REPORTS)/memory.log
+# Stages the own checks must take as made: make passes no -o to a sub-make
+SIGNOFF_HOLD ?=
 
 signoff:
 	@status=0; \
@@ -208,7 +210,7 @@ signoff-pair:
 signoff-beside:
 	@status=0; \
 	  ( echo 1000 > /proc/self/oom_score_adj 2>/dev/null; checks=0; \
-	    $(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(OWN_CHECKS) || checks=1; \
+	    $(MAKE) --no-print-directory $(SIGNOFF_HOLD) -k -j $(CHECK_JOBS) $(OWN_CHECKS) || checks=1; \
 	    echo "own checks: exit $$checks"; exit $$checks ) > $(SIGNOFF_CHECKS_LOG) 2>&1 & checks=$$!; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	  wait $$checks || status=1; \

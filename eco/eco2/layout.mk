@@ -79,7 +79,8 @@ endif
 
 # Publish the ECO's views and crossing report beside the base's
 ECO2_SUB = $(MAKE) --no-print-directory BUILD=$(ECO2_DIR) FUNC_SDC=$(ECO2_FUNC_SDC) SHIFT_SDC=$(ECO2_SHIFT_SDC) \
-  CAPTURE_SDC=$(ECO2_CAPTURE_SDC) DESIGN_JSON=eco/eco2/design.json RECORD_NAME=fext-eco2 -o $(ECO2_DB)
+  CAPTURE_SDC=$(ECO2_CAPTURE_SDC) DESIGN_JSON=eco/eco2/design.json RECORD_NAME=fext-eco2 \
+  SIGNOFF_HOLD="-o $(ECO2_DB)" -o $(ECO2_DB)
 
 eco2-publish: eco2-layout
 	@$(ECO2_SUB) crossing-report
