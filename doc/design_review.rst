@@ -735,8 +735,11 @@ or run is not written or has not run yet.
        ``scripts/memory_watch.sh`` writes the machine's peak memory over the
        pair to ``reports/memory.log``. Nothing else may run on the machine
        during it.
-     - Runs R20 and R21 (peaks in their records); the release run of both
-       configurations must end with exit 0 (planned)
+     - Run R20 (peak 35.8 GB of 47.2 GB, own checks exit 0); the ECO's
+       record run and the release run of both configurations must end with
+       exit 0 (planned). Run R21 showed that make passes no ``-o`` to the
+       own checks' sub-make, which then rebuilt the ECO's folder with the
+       base flow; ``SIGNOFF_HOLD`` now carries the held stage.
    * - RV-6
      - 287 of release 1.2's 607 excepted endpoints were traced only by count.
      - Minor
