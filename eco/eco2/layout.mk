@@ -77,6 +77,19 @@ eco2-layout: $(ECO2_DB) $(ECO2_SRC)/.done
 
 endif
 
+# Search hints for the equivalence of the ECO layout netlist with the ECO RTL
+# The ECO's synthesis stages, with the eight new registers pointed at the
+# spare flops that hold them. The proof does not rest on the hints; without
+# them the search ran out of its budget (run R21).
+ifeq ($(BUILD),$(ECO2_DIR))
+$(ECO2_DIR)/stages/ladder.txt: FORCE
+	@test -r $(ECO2_SYNTH)/stages/ladder.txt && test -r $(ECO2_DIR)/eco2_patch.rpt || \
+	  { echo "the ECO's synthesis stages or patch report are missing: make eco2-layout eco2-synth first"; exit 1; }
+	python3 scripts/eco2_equiv_hints.py $(ECO2_SYNTH)/stages $(ECO2_DIR)/eco2_patch.rpt $(ECO2_DIR)/stages
+
+equivalence: $(ECO2_DIR)/stages/ladder.txt
+endif
+
 # Publish the ECO's views and crossing report beside the base's
 ECO2_SUB = $(MAKE) --no-print-directory BUILD=$(ECO2_DIR) FUNC_SDC=$(ECO2_FUNC_SDC) SHIFT_SDC=$(ECO2_SHIFT_SDC) \
   CAPTURE_SDC=$(ECO2_CAPTURE_SDC) DESIGN_JSON=eco/eco2/design.json RECORD_NAME=fext-eco2 \
@@ -93,6 +106,10 @@ ECO2_BASE_DIR := build/$(DESIGN)
 
 eco2-signoff: eco2-layout eco2-synth
 	@$(ECO2_SUB) SIGNOFF_CONFIG=signoff/fext_eco2.toml OWN_CHECKS=eco2-own-checks signoff-pair
+
+# Worst paths of the ECO layout, after its sign-off run
+eco2-worst-paths: eco2-layout
+	@$(ECO2_SUB) worst-paths
 
 # Own checks of the ECO layout
 # The spares are reported, not judged, since the change has used some of them.
@@ -113,4 +130,4 @@ eco2-wiring: $(FINAL_DB) | $(CHECK_DIR)
 	  > $(CHECK_DIR)/wiring.log 2>&1 || { tail -20 $(CHECK_DIR)/wiring.log; exit 1; }
 	@tail -8 $(CHECK_DIR)/wiring.log
 
-.PHONY: eco2-signoff eco2-publish eco2-own-checks eco2-spares eco2-wiring
+.PHONY: eco2-signoff eco2-worst-paths eco2-publish eco2-own-checks eco2-spares eco2-wiring
