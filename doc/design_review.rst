@@ -824,6 +824,17 @@ or run is not written or has not run yet.
        and the long new nets off the old paths. A later change has fewer
        spares near the register port and the west line outputs.
      - ``make eco2-spares`` (report)
+   * - E2-7
+     - The own equivalence check of the ECO layout netlist with the ECO RTL
+       ended undecided in run R21: with no synthesis stages in the ECO's
+       folder its search had no hints and used up its 2,400 s budget.
+     - Minor
+     - ``scripts/eco2_equiv_hints.py`` gives the search the ECO RTL's
+       synthesis stages with the eight new registers pointed at the spare
+       flops that the patch report names. The proof does not rest on the
+       hints. The script refuses a report that lacks one of the eight.
+     - ``make equivalence`` in the ECO's folder on R21's layout:
+       EQUIVALENT in 3 minutes
 
 Mutant survivors
 ================
