@@ -90,6 +90,14 @@ $(ECO2_DIR)/stages/ladder.txt: FORCE
 equivalence: $(ECO2_DIR)/stages/ladder.txt
 endif
 
+# Picture of the rerouted nets for the README, from the ECO's final layout
+eco2-picture: eco2-layout
+	@echo "Picture of the nets that ECO 2 rerouted"
+	FLOW_BUILD=$(ECO2_DIR) $(VIEWER) -log $(ECO2_DIR)/9_picture.log flow/picture_eco2.tcl > /dev/null 2>&1 || \
+	  { tail -20 $(ECO2_DIR)/9_picture.log; exit 1; }
+	@grep '^Picture of the' $(ECO2_DIR)/9_picture.log
+	convert $(ECO2_DIR)/eco2_nets.png -resize 400x -colors 32 +dither doc/images/fext_eco2_nets.png
+
 # Publish the ECO's views and crossing report beside the base's
 ECO2_SUB = $(MAKE) --no-print-directory BUILD=$(ECO2_DIR) FUNC_SDC=$(ECO2_FUNC_SDC) SHIFT_SDC=$(ECO2_SHIFT_SDC) \
   CAPTURE_SDC=$(ECO2_CAPTURE_SDC) DESIGN_JSON=eco/eco2/design.json RECORD_NAME=fext-eco2 \
@@ -130,4 +138,4 @@ eco2-wiring: $(FINAL_DB) | $(CHECK_DIR)
 	  > $(CHECK_DIR)/wiring.log 2>&1 || { tail -20 $(CHECK_DIR)/wiring.log; exit 1; }
 	@tail -8 $(CHECK_DIR)/wiring.log
 
-.PHONY: eco2-signoff eco2-worst-paths eco2-publish eco2-own-checks eco2-spares eco2-wiring
+.PHONY: eco2-signoff eco2-worst-paths eco2-picture eco2-publish eco2-own-checks eco2-spares eco2-wiring
