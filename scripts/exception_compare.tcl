@@ -276,6 +276,7 @@ if {[llength $applied] == 0} {
 set groups [lsort -unique [concat [groups_of $before] [groups_of $after]]]
 set changed_clamp [dict create]
 set changed_other [dict create]
+set ties [dict create]
 set identical 1
 foreach group $groups {
   set text "$group:"
@@ -292,14 +293,21 @@ foreach group $groups {
       set second [expr {[dict exists $after $side $group $endpoint] ? [dict get $after $side $group $endpoint] : {}}]
       lassign $first slack_before start_before required_before
       lassign $second slack_after start_after required_after
-      if {$start_before eq $start_after && [same_time $slack_before $slack_after]
-          && [same_time $required_before $required_after]} {
+      set same_slack [same_time $slack_before $slack_after]
+      if {$same_slack && $start_before eq $start_after && [same_time $required_before $required_after]} {
         continue
       }
       if {[is_clamp $endpoint $start_before] || [is_clamp $endpoint $start_after]} {
         dict lappend changed_clamp $endpoint "$group $label"
+      } elseif {$same_slack && $start_before ne $start_after} {
+        # Two start points tie for the worst slack, and the timer named the
+        # other one. The endpoint's slack is the same; the required times
+        # may differ, since each path has its own clock reconvergence credit.
+        dict lappend ties $endpoint "$group $label, [show $slack_before] ps from $start_before\
+          (required [show $required_before] ps) and $start_after (required [show $required_after] ps)"
       } else {
-        dict lappend changed_other $endpoint "$group $label"
+        dict lappend changed_other $endpoint "$group $label, [show $slack_before] ps from $start_before,\
+          [show $slack_after] ps from $start_after"
         incr moved
       }
     }
@@ -322,6 +330,11 @@ set strays [lsort -dictionary [dict keys $changed_other]]
 note "Endpoints whose timing the exception changed: $reached clamp pins, [llength $strays] others"
 foreach endpoint [lrange $strays 0 4] {
   note "    $endpoint ([join [dict get $changed_other $endpoint] {, }])"
+}
+note "Endpoints whose worst path starts elsewhere at the same slack\
+  (a tie, not a change): [dict size $ties]"
+foreach endpoint [lrange [lsort -dictionary [dict keys $ties]] 0 4] {
+  note "    $endpoint ([join [dict get $ties $endpoint] {; }])"
 }
 check {[llength $strays] == 0} "the exception changed [llength $strays] endpoints outside the clamp"
 check {$reached == $expected_reach} "the exception applies to $reached clamp endpoints, $expected_reach expected"
