@@ -110,10 +110,13 @@ eco2-publish: eco2-layout
 	cp $(ECO2_DIR)/reports/crossing_report.rst doc/reports/crossing_report_eco2.rst
 
 # Sign-off of ECO 2 with its own checks beside it, by the base rules in the ECO's folder
+# The ECO's own checks run one at a time: with two at a time the pair reached
+# 43.3 GB of the machine's 47.2 GB in run R22, against 37.7 GB in run R21.
 ECO2_BASE_DIR := build/$(DESIGN)
+ECO2_CHECK_JOBS ?= 1
 
 eco2-signoff: eco2-layout eco2-synth
-	@$(ECO2_SUB) SIGNOFF_CONFIG=signoff/fext_eco2.toml OWN_CHECKS=eco2-own-checks signoff-pair
+	@$(ECO2_SUB) SIGNOFF_CONFIG=signoff/fext_eco2.toml OWN_CHECKS=eco2-own-checks CHECK_JOBS=$(ECO2_CHECK_JOBS) signoff-pair
 
 # Worst paths of the ECO layout, after its sign-off run
 eco2-worst-paths: eco2-layout
