@@ -739,7 +739,10 @@ or run is not written or has not run yet.
        record run and the release run of both configurations must end with
        exit 0 (planned). Run R21 showed that make passes no ``-o`` to the
        own checks' sub-make, which then rebuilt the ECO's folder with the
-       base flow; ``SIGNOFF_HOLD`` now carries the held stage.
+       base flow; ``SIGNOFF_HOLD`` now carries the held stage. In run R22
+       no own check was stopped for memory, but the ECO's pair peaked at
+       43.3 GB of 47.2 GB (R21: 37.7 GB), so the ECO's own checks now run
+       one at a time, and the memory watch states the time of the peak.
    * - RV-6
      - 287 of release 1.2's 607 excepted endpoints were traced only by count.
      - Minor
@@ -835,6 +838,27 @@ or run is not written or has not run yet.
        hints. The script refuses a report that lacks one of the eight.
      - ``make equivalence`` in the ECO's folder on R21's layout:
        EQUIVALENT in 3 minutes
+   * - RL-1
+     - In the release run R22 the clamp bound comparison failed on the
+       base, in func at SS, on a layout equal byte for byte to run R20's,
+       where it had passed: it counted one clk_half hold endpoint outside
+       the clamp, ``u_inv_xform.u_dft16.out_re[33]``, as changed by the
+       exception, with the group's endpoint count and worst slack equal.
+       Run again on R22's layout with the endpoints printed, the endpoint
+       had 199.0 ps of hold slack in both timings, from two different
+       start points (``g_twiddle[0]`` and ``g_twiddle[2]``'s ``p_re[7]``)
+       whose paths tie, and a different required time, since each path has
+       its own clock reconvergence credit. The timer named either start
+       point, and the comparison took a new start point or required time
+       for a change.
+     - Minor
+     - ``scripts/exception_compare.tcl`` now counts an endpoint as changed
+       when its slack moves by 0.1 ps or more, when its required time moves
+       on the same start point, or when the clamp's start point comes or
+       goes; a new start point at the same slack is a tie, listed with both
+       start points and required times. The check's bad cases still fail.
+     - ``make exception-compare`` on R22's base layout; the release run of
+       both configurations (to be run again)
 
 Mutant survivors
 ================
