@@ -127,4 +127,6 @@ Worst paths
 -----------
 
 ``make eco2-worst-paths`` on this run's timing tables and ``make
-worst-paths`` on run R20's wrote ``runs/r21_worst_paths.txt``.
+worst-paths`` on run R20's wrote the worst paths of both configurations.
+The release run R23 gave the same text, which stands in
+``runs/r23_worst_paths.txt``.

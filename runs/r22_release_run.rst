@@ -105,3 +105,6 @@ What follows
 from a change (RL-1), and the ECO's own checks run one at a time. The
 release run of both configurations is to be made again from a clean
 checkout of the commit that carries these.
+
+Run R23 made the release run again from a clean clone of ``f4d6191``
+and ended with exit 0 (``runs/r23_release_1_3.rst``).
