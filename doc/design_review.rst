@@ -735,14 +735,15 @@ or run is not written or has not run yet.
        ``scripts/memory_watch.sh`` writes the machine's peak memory over the
        pair to ``reports/memory.log``. Nothing else may run on the machine
        during it.
-     - Run R20 (peak 35.8 GB of 47.2 GB, own checks exit 0); the ECO's
-       record run and the release run of both configurations must end with
-       exit 0 (planned). Run R21 showed that make passes no ``-o`` to the
+     - Run R20 (peak 35.8 GB of 47.2 GB, own checks exit 0). Run R21 showed that make passes no ``-o`` to the
        own checks' sub-make, which then rebuilt the ECO's folder with the
        base flow; ``SIGNOFF_HOLD`` now carries the held stage. In run R22
        no own check was stopped for memory, but the ECO's pair peaked at
        43.3 GB of 47.2 GB (R21: 37.7 GB), so the ECO's own checks now run
        one at a time, and the memory watch states the time of the peak.
+       Release run R23 ended with exit 0, every own check passing in that
+       run: peaks 39.5 GB (base, at 44 minutes) and 33.9 GB (ECO 2, at 8
+       minutes) of 47.2 GB.
    * - RV-6
      - 287 of release 1.2's 607 excepted endpoints were traced only by count.
      - Minor
@@ -857,8 +858,10 @@ or run is not written or has not run yet.
        on the same start point, or when the clamp's start point comes or
        goes; a new start point at the same slack is a tie, listed with both
        start points and required times. The check's bad cases still fail.
-     - ``make exception-compare`` on R22's base layout; the release run of
-       both configurations (to be run again)
+     - ``make exception-compare`` on R22's base layout; release run R23,
+       where the same endpoint tied again (199.0 ps from both start
+       points) and was listed as a tie, the check passed in all six
+       sessions and both bad cases were rejected
 
 Mutant survivors
 ================
