@@ -33,9 +33,9 @@ GDS_MERGE = klayout -zz -r flow/gds.py
 GDS_VERSION := $(shell klayout -v 2>/dev/null)
 
 .PHONY: publish formal formal-cases monitors final-picture feeds all synth floorplan gplace place picture ci-flow check-floorplan check-floorplan-cases check-spares check-spares-cases cts route final gds eco \
-  signoff signoff-base signoff-pair signoff-beside views check-views check-views-cases clean FORCE \
+  signoff signoff-pair signoff-beside views check-views check-views-cases clean FORCE \
   own-checks clock-check crossing-report cell-mix scan-shift fourstate clamp-tests clamp-cases equivalence exception-compare gate-enables check-own-cases \
-  excepted-endpoints excepted-endpoints-cases worst-paths
+  excepted-endpoints excepted-endpoints-cases worst-paths mute-tests
 .DELETE_ON_ERROR:
 
 all: place
@@ -171,8 +171,7 @@ feeds: $(FEEDS)
 # Each sign-off run and each check runs even when another fails.
 SIGNOFF_ARGS ?=
 
-# Sign-off of both configurations, one after the other, each with its own checks
-# beside it
+# Sign-off with the own checks beside it
 # The own checks run CHECK_JOBS at a time beside sign-off's SIGNOFF_JOBS. The
 # memory watch samples the machine every two seconds over the pair and writes
 # the peak to the reports folder, so that the plan of jobs can be judged
@@ -188,13 +187,7 @@ SIGNOFF_MEMORY_LOG := $(SIGNOFF_REPORTS)/memory.log
 # Stages the own checks must take as made: make passes no -o to a sub-make
 SIGNOFF_HOLD ?=
 
-signoff:
-	@status=0; \
-	  $(MAKE) --no-print-directory signoff-base || status=1; \
-	  $(MAKE) --no-print-directory eco2-signoff || status=1; \
-	  exit $$status
-
-signoff-base: $(FINAL_GDS) views $(FEEDS)
+signoff: $(FINAL_GDS) views $(FEEDS)
 	cp $(SYNTH_NETLIST) $(BUILD)/synth.v
 	@$(MAKE) --no-print-directory signoff-pair
 
@@ -254,7 +247,7 @@ check_verdict = grep -E '^(PASS|FAIL) |^    |^[0-9]+ passed, [0-9]+ failed$$' $(
 $(CHECK_DIR):
 	mkdir -p $@
 
-own-checks: check-floorplan check-spares cell-mix scan-shift fourstate clamp-tests netlist-reset clock-check gate-enables crossing-report exception-compare excepted-endpoints check-views equivalence monitors formal
+own-checks: check-floorplan check-spares cell-mix scan-shift fourstate clamp-tests netlist-reset clock-check gate-enables crossing-report exception-compare excepted-endpoints check-views equivalence monitors formal mute-tests
 
 clock-check: $(CHECK_SESSIONS:%=$(CHECK_DIR)/clock_%.pass)
 
@@ -714,9 +707,15 @@ monitors:
 	  grep -q '^BENCH PASS' $(MONITORS)/$$run.log && ! grep -q '%Error\|\$$error\|ERROR' $(MONITORS)/$$run.log || status=1; \
 	done; exit $$status
 
+# Each MUTE test in a bench run of its own; sign-off runs them all after one
+# register run
+MUTE_RUNS := '+test=mute_regs +seed=7' '+test=mute_idle +seed=8' '+test=mute_victims +seed=9' \
+  '+test=mute_block +seed=10' '+test=mute_reset +seed=11'
+
+mute-tests: | $(CHECK_DIR)
+	@bash scripts/bench_runs.sh . $(CHECK_DIR)/mute $(MUTE_RUNS)
+
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
-include eco/eco2/tests.mk
-include eco/eco2/layout.mk

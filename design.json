@@ -79,7 +79,7 @@
    "+test=sync",
    "+test=workload +seed=2",
    "+test=resets +seed=3",
-   "+test=regs +seed=4",
+   "+test=regs +seed=4 +then=mute",
    "+test=framing +seed=5",
    "+test=window +seed=6",
    "+test=scan"

@@ -63,7 +63,7 @@ Ports
      - 40
      - clk_qtr
      - Estimate of victim i at [10i+9:10i], two's complement, 0 when not
-       valid
+       valid or while victim i is muted
    * - ``line_est_valid``
      - out
      - 1
@@ -260,6 +260,24 @@ valid pattern leaves with D = 66, because the error is captured at least
 from block 6 of a numbering run on, and at 4 banks only those of even blocks,
 but you send errors with every valid symbol.
 
+Muting
+------
+
+You can take any victim's estimates off the line with the MUTE field of CTRL
+(bits [11:8]). While MUTE bit i is 1, victim i's word on ``line_est`` (bits
+[10i+9:10i]) is 0. Each word is either the whole estimate or 0, never a mix
+of the two. Muting changes nothing else. ``line_est_valid`` keeps the valid
+pattern, the other victims' words and the output delay D are unchanged, and
+the filter and the coefficient updates run as before on the errors that you
+return. ``rst_n`` clears MUTE, and ``rst_reg_n`` leaves it as it is.
+
+A CTRL write changes the pins at a clk_qtr edge, bounded by its acknowledge.
+The root side applies the write when it serves the request, before it raises
+the acknowledge, and MUTE then passes through one clk_qtr register before the
+pins. Every word presented from the first clk_qtr edge after ``reg_ack`` rises
+therefore carries the new MUTE. A word presented from the rise of ``reg_req``
+up to that edge carries the old or the new value, whole for each victim.
+
 Register port
 =============
 
@@ -286,8 +304,8 @@ Registers
    * - 0x00
      - CTRL
      - rw
-     - [3:0] step, [7:4] leak (0 means no leakage). Reset 0x0043 (step 3,
-       leak 4).
+     - [3:0] step, [7:4] leak (0 means no leakage), [11:8] MUTE, where bit i
+       mutes victim i. Reset 0x0043 (step 3, leak 4, no victim muted).
    * - 0x01
      - FREEZE
      - rw
@@ -319,7 +337,8 @@ Registers
    * - 0x07
      - ID
      - r
-     - 0xFE01
+     - 0xFE02, the metal revision that adds MUTE. Earlier releases read
+       0xFE01.
    * - others
      -
      -
@@ -391,6 +410,9 @@ Where requests meet
        applies to the round. A write first sampled after it applies from the
        next round. A write in flight across it applies to this round or the
        next, order free.
+   * - CTRL write that changes MUTE during a block's estimates
+     - Takes effect at a clk_qtr edge as given in Muting, whatever the
+       round. Only the step and leak wait for a round frame.
    * - FREEZE change between a round and its window
      - The window follows the round's sampled mask
    * - COEF_SEL write followed by a COEF0 read

@@ -259,6 +259,8 @@ P is the full complex product for k = 1 to 15. For word 0 it is element-wise,
 (w.re x.re, w.im x.im), because both parts are real bins. With
 y = INV(Y_i), the estimate of symbol m of block n for victim i is
 sat10(y[16 + m]). Samples 0 to 15 are the overlap and are discarded.
+While victim i is muted (see `Muting`_) its estimates leave the block as 0,
+and nothing else in this section changes.
 
 Error alignment
 ---------------
@@ -1422,6 +1424,24 @@ netlist instead: with clk_root running, hold ``rst_n`` low and read all 41 pins
 as 0 from one clk_root period after it falls, then release and read 0 until
 the first valid estimate. The same run starts from an unknown state with the
 reset edge counter full, so the gates are closed before any clk_qtr edge.
+
+Muting
+======
+
+MUTE is CTRL[11:8], four bits in the root domain of ``fext_regs`` next to the
+step and leak. ``rst_n`` resets it to 0, and a CTRL read returns
+{4'b0, MUTE, CTRL[7:0]}. While bit p is 1, victim p's word of ``line_est``
+(bits [10p+9:10p]) is 0 at the pins. The root side applies a CTRL write when
+it serves the request, before it raises the acknowledge, and MUTE then passes
+through one clk_qtr register before the pins. A word therefore changes only
+at a clk_qtr edge and is either the whole estimate or 0, never torn. The
+interface specification gives the resulting timing at the pins in its section
+Muting, counted from the acknowledge.
+
+``line_est_valid``, the filter, the adaptation, the other victims and the
+output delay do not change, and the clamp still holds all 41 line outputs at
+0 through reset, whatever MUTE holds. The ID register reads 0xFE02 from this
+metal revision on, where earlier releases read 0xFE01.
 
 Release 1.2: power recovery
 ===========================

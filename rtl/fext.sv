@@ -182,6 +182,24 @@ module fext
     .line_est_valid  (line_est_valid_q)
   );
 
+  // Mute the estimates of a victim while its MUTE bit is set. The bits come
+  // from clk_root into one clk_qtr register, so that each word at the pins is
+  // whole: all of the victim's estimate, or 0. The register needs no reset:
+  // the clamp below is closed until the qtr domain leaves reset, and by then
+  // it holds the inverse of MUTE, which rst_n clears.
+  logic [3:0]  cfg_mute;
+  logic [3:0]  line_pass;
+  logic [40:0] line_open;
+
+  always_ff @(posedge qtr_clk) begin
+    line_pass <= ~cfg_mute;
+  end
+
+  assign line_open[40] = qtr_open;
+  for (genvar p = 0; p < 4; p++) begin : g_victim_open
+    assign line_open[10*p +: 10] = {10{qtr_open && line_pass[p]}};
+  end
+
   // Hold the line outputs at 0 while the qtr domain is in reset. The clamp
   // opens on the synchronizer that rst_n clears asynchronously, so the pins
   // fall without a clk_qtr edge, which a long reset may never give.
@@ -189,7 +207,7 @@ module fext
     .WIDTH (41)
   ) u_line_clamp (
     .d    ({line_est_valid_q, line_est_q}),
-    .open (qtr_open),
+    .open (line_open),
     .q    ({line_est_valid, line_est})
   );
 
@@ -554,6 +572,7 @@ module fext
     .rst           (rst_root),
     .cfg_step      (cfg_step),
     .cfg_leak      (cfg_leak),
+    .cfg_mute      (cfg_mute),
     .cfg_freeze    (cfg_freeze),
     .rd_valid      (rd_valid),
     .rd_term       (rd_term),

@@ -18,6 +18,7 @@ module fext_regs
   input  logic                rst,
   output logic [3:0]          cfg_step,
   output logic [3:0]          cfg_leak,
+  output logic [3:0]          cfg_mute,
   output logic [11:0]         cfg_freeze,
   output logic [NUM_BANKS-1:0] rd_valid,
   output logic [3:0]          rd_term,
@@ -38,6 +39,7 @@ module fext_regs
   localparam logic [7:0]  ADDR_STATUS   = 8'h06;
   localparam logic [7:0]  ADDR_ID       = 8'h07;
   localparam logic [15:0] ID_VALUE      = 16'hFE01;
+  localparam logic [1:0]  ID_REVISION   = 2'b10;
   localparam logic [7:0]  CTRL_RESET    = 8'h43;
 
   typedef enum logic [1:0] {
@@ -72,6 +74,7 @@ module fext_regs
   logic        ready;
   logic        frame_err_flag;
   logic [7:0]  ctrl;
+  logic [3:0]  mute;
   logic [11:0] freeze;
   logic [7:0]  coef_sel;
   logic [45:16] holding;
@@ -117,6 +120,10 @@ module fext_regs
   assign status_local = {14'd0, root_reset_flag, 1'b0};
 
   // run the four-phase port
+  // MUTE and the ID's metal revision are read on this side, where the clk_reg
+  // period leaves room for the change's cells. MUTE changes only when the root
+  // side serves a CTRL write or resets, so it is still while a read is served,
+  // as root_rdata is.
   // A request is forwarded only when the root side is out of reset, has
   // finished its clear and has lowered its last acknowledge. A root reset
   // that meets the request completes it with zero data and ROOT_RESET.
@@ -146,6 +153,10 @@ module fext_regs
             req_level <= 1'b0;
             if (!req_write && req_addr == ADDR_STATUS) begin
               reg_rdata <= root_rdata | status_local;
+            end else if (!req_write && req_addr == ADDR_CTRL) begin
+              reg_rdata <= root_rdata | {4'd0, mute, 8'd0};
+            end else if (!req_write && req_addr == ADDR_ID) begin
+              reg_rdata <= {root_rdata[15:2], ID_REVISION};
             end else begin
               reg_rdata <= root_rdata;
             end
@@ -215,6 +226,7 @@ module fext_regs
       ack_level  <= 1'b0;
       dropped    <= 1'b0;
       ctrl       <= CTRL_RESET;
+      mute       <= '0;
       freeze     <= '0;
       coef_sel   <= '0;
       holding    <= '0;
@@ -229,7 +241,10 @@ module fext_regs
             dropped <= 1'b0;
             if (req_write) begin
               case (req_addr)
-                ADDR_CTRL:     ctrl     <= req_wdata[7:0];
+                ADDR_CTRL: begin
+                  ctrl <= req_wdata[7:0];
+                  mute <= req_wdata[11:8];
+                end
                 ADDR_FREEZE:   freeze   <= req_wdata[11:0];
                 ADDR_COEF_SEL: coef_sel <= req_wdata[7:0];
                 default:       ;
@@ -282,6 +297,7 @@ module fext_regs
 
   assign cfg_step   = ctrl[3:0];
   assign cfg_leak   = ctrl[7:4];
+  assign cfg_mute   = mute;
   assign cfg_freeze = freeze;
 
 endmodule

@@ -327,7 +327,7 @@ module fourstate_tb;
     for (int i = 0; i < SIGNALS; i++) begin
       record(names[i], unknown_cycles[i] == 0, $sformatf("unknown or floating in %0d root cycles", unknown_cycles[i]));
     end
-    record("ID read", id === 16'hfe01, $sformatf("returned %h", id));
+    record("ID read", id === 16'hfe02, $sformatf("returned %h", id));
     record("line outputs 0 in reset", clamp_misses == 0, $sformatf("not 0 at %0d changes from %0.0f ps after rst_n fell", clamp_misses, CLAMP_NS * 1000.0));
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
