@@ -38,9 +38,10 @@ set_output_delay {*}$scan_outside -max 5000 $data_outputs
 set_output_delay {*}$scan_outside -min 0 $data_outputs
 
 # Resets
-# Bound both resets to one scan_clk period and drop their hold checks. In shift
-# they bypass the synchronizers and reach the synchronous resets directly, and
-# rst_n also reaches the 41 line outputs through the line clamp. The tester
-# holds both still while it shifts.
+# Bound both resets to one scan_clk period and drop their hold checks. As in
+# functional mode the ports are asynchronous and reach only the asynchronous
+# clears of the reset synchronizers, which run on scan_clk here, and rst_n
+# reaches the 41 line outputs through the line clamp. The tester holds both
+# still while it shifts.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]

@@ -17,8 +17,10 @@ reviewer who had only the requirements, the plan and the measured table of
 run R15, before the change was laid out. RV-5 to RV-7 are findings of a
 review of release 1.2, and the SP and E2 rows are what the work on release
 1.3's spare cells and ECO 2 found, by its own runs and by the independent
-verification of the ECO's testbench. Every row gives the fix now in the
-design plan and the test or run that covers it.
+verification of the ECO's testbench. The RP rows are faults of the register
+port's reset decision, found in release 1.3 and mended in release 1.4.
+Every row gives the fix now in the design plan and the test or run that
+covers it.
 
 The testbench has eight tests: workload, converge, resets, regs, framing,
 sync, window and scan. Sign-off runs each of them once and repeats workload,
@@ -816,10 +818,12 @@ or run is not written or has not run yet.
        the read-back and ID gates at the nearest spare sets (misses of up to
        54 ps).
      - Minor
-     - MUTE and the ID's low bits are read on the clk_reg side, where the
-       period is 20 ns, and the ECO RTL says so. MUTE crosses to
-       ``reg_rdata`` as a qualified crossing beside ``root_rdata``.
-     - Sign-off crossings, slack and equiv on the ECO layout
+     - In ECO 2, MUTE and the ID's low bits were read on the clk_reg side,
+       where the period is 20 ns. Release 1.4 reads both on the root side
+       again, into ``root_rdata`` (RP-2), since synthesis places that logic
+       freely.
+     - Sign-off crossings, slack and equiv on the ECO layout; release 1.4's
+       sign-off slack
    * - E2-6
      - ECO 2 uses 86 spares, 38 of them buffers, and leaves 68 of 96 sets
        complete, with a largest distance of 47.1 um to one.
@@ -862,6 +866,47 @@ or run is not written or has not run yet.
        where the same endpoint tied again (199.0 ps from both start
        points) and was listed as a tie, the check passed in all six
        sessions and both bad cases were rejected
+
+   * - RP-1
+     - ``root_in_reset`` rose asynchronously when ``rst_n`` fell, and five
+       flops of the register port's state machine used it as next-state
+       data at the same edge. With ``rst_n`` falling inside the spread of
+       their arrival times, some took the reset branch and others did not:
+       the port could hang in PORT_DONE with ``reg_ack`` low, hang idle with
+       the request level high after the root side had served it, or raise
+       ``reg_ack`` with the previous data and change ``reg_rdata`` one edge
+       later. Zero-delay simulation switches them together and never showed
+       it.
+     - Serious
+     - One clk_reg flop samples the clk_reg synchronizer that ``rst_n``
+       clears, and ``root_in_reset`` comes from that flop alone. The port
+       sees the reset at the second or third clk_reg edge after the fall.
+     - ``make port-reset``: the port's gate netlist with a random D delay on
+       every flop fails on the release 1.3 RTL
+       (``tests/cases/port_reset_unmended.patch``) and passes on the mended
+       one
+   * - RP-2
+     - Once the port sees the reset an edge later, it may capture read data
+       in the edge before. ``root_rdata`` was reset by ``rst_root``, and
+       ECO 2 read MUTE live from the root side, so a root reset could change
+       the data under that capture and the check after it would pass it.
+     - Serious
+     - ``root_rdata`` is not reset and changes only when the root side
+       serves a request. MUTE and the ID are read into it on the root side,
+       so the port captures nothing that a root reset changes.
+     - ``make port-reset``; sign-off crossings (one qualified crossing,
+       ``root_rdata`` to ``reg_rdata``)
+   * - RP-3
+     - Other signals that ``rst_n`` or ``rst_reg_n`` assert asynchronously
+       could be used as data by several flops of a clock in the same way.
+     - Minor
+     - None found in the RTL. The synchronous resets take every flop of
+       their domain to its reset value within two edges and hold it. The
+       clock counter and the phase logic sample their flags in one flop
+       each, the clock gate enables only open their gates in reset, and the
+       line clamp is gates alone.
+     - Reading every use of the reset synchronizers' outputs in the RTL;
+       ``make port-reset`` covers the register port only
 
 Mutant survivors
 ================

@@ -429,13 +429,18 @@ Where requests meet
      - No effect if it agrees with the current phase. A phase-moving pulse is
        allowed only while the line is idle (see Clock alignment).
    * - Request pending when ``rst_n`` falls
-     - If ``reg_ack`` is already high, nothing changes. A request that was
-       forwarded and not yet acknowledged is completed at the next clk_reg
-       edge with ``reg_rdata`` 0 and ROOT_RESET set, and a write completed
-       this way has no effect after the reset. A request not yet forwarded
-       is held with ``reg_ack`` low until the root side is out of reset and
-       READY, and is then served against the reset state, with ``reg_ack``
-       high within 13 clk_reg cycles after ``rst_n`` rises.
+     - The clk_reg side sees the reset at edge r, the second clk_reg edge
+       after ``rst_n`` falls, or the third when the first edge comes too
+       soon after the fall to sample it. Up to edge r the port runs as
+       without a reset, so a request whose ``reg_ack`` rises before edge r
+       completes with the data that the root side served before the reset.
+       At edge r a request that was forwarded and not yet acknowledged is
+       completed with ``reg_rdata`` 0 and ROOT_RESET set, and a write
+       completed this way has no effect after the reset. A request not yet
+       forwarded at edge r is held with ``reg_ack`` low until the root side
+       is out of reset and READY, and is then served against the reset
+       state, with ``reg_ack`` high within 13 clk_reg cycles after ``rst_n``
+       rises.
    * - Request pending when ``rst_reg_n`` falls
      - ``reg_ack`` goes low and the request is dropped. A read's result is
        discarded, and a write already forwarded may or may not take effect,

@@ -876,9 +876,24 @@ can close before any domain has had an edge. The domains are then reset
 only after the release. From release 1.1 a clamp holds the line outputs at 0
 through that time (see `Line clamp`_).
 ``rst_reg_n`` resets the clk_reg domain alone through its own synchronizer
-(``rst_reg``). ``fext_rstgen`` also gives ``root_in_reset`` to the clk_reg
-domain. It is set asynchronously when ``rst_n`` falls and released 2 clk_reg
-edges after ``rst_n`` rises.
+(``rst_reg``). ``fext_rstgen`` also gives ``root_in_reset`` to the register
+port. A third clk_reg synchronizer, which ``rst_n`` clears, is sampled by one
+more clk_reg flop, and ``root_in_reset`` comes from that flop alone, so every
+flop of the port's state machine takes the reset branch at the same edge. It
+rises at the second clk_reg edge after ``rst_n`` falls, or the third when the
+first edge comes too soon after the fall, and falls 3 clk_reg edges after
+``rst_n`` rises (4 when the release resolves late). READY, seen at most 5
+clk_reg cycles after ``rst_n`` rises, still comes later, so the first access
+after ``rst_n`` is not delayed. ``root_rdata`` is not reset. It changes only
+when the root side serves a request, so a root reset cannot change the read
+data that the port captures just before it sees the reset.
+
+No other signal that ``rst_n`` or ``rst_reg_n`` asserts asynchronously is
+used as data by more than one flop of a clock. The synchronous resets take
+every flop of their domain to its reset value within two edges and hold it
+there. The clock counter and the phase logic sample their reset flags in one
+flop each, the clock gates' enables only open the gates during reset, and the
+line clamp is a row of gates.
 
 In shift mode the resets still come from the synchronizers, which then run
 on scan_clk, and there is no scan bypass of the resets. A bypass mux would be
@@ -895,9 +910,11 @@ holds ``rst_n`` and ``rst_reg_n`` high while it shifts.
    * - ``rst_n``
      - 32 clk_root cycles and 3 clk_reg cycles
      - Covers the 8 root edges before the counter stops and the stop
-       itself, and keeps ``root_in_reset`` high across a
-       whole capture and check of the register side. At the nominal clocks
-       the clk_reg term, 60 ns, is the longer.
+       itself, and holds the root side in reset until the register side,
+       which sees the reset at most 2 clk_reg cycles and a sampling window
+       after the fall, has completed a forwarded request and lowered its
+       request level. At the nominal clocks the clk_reg term, 60 ns, is the
+       longer.
    * - ``rst_reg_n``
      - 4 clk_reg cycles
      - Covers the 2-stage synchronizer and the handshake's request and
@@ -944,9 +961,11 @@ Unscanned flops
        the reset edge counter and the ``clk_sync`` register
      - They make the clock enables. In shift the gates are held open, and
        scanning them would put clock generation on the chains.
-   * - Reset synchronizers in ``fext_rstgen``, including ``root_in_reset``
-     - They assert asynchronously, and the kit's scan flop has no set or reset
-       pin. They are the only flops with an asynchronous reset.
+   * - Every flop in ``fext_rstgen``: the reset synchronizers and the flop
+       that gives ``root_in_reset``
+     - The synchronizers assert asynchronously, and the kit's scan flop has no
+       set or reset pin. They are the only flops with an asynchronous reset.
+       The ``root_in_reset`` flop samples one of them.
 
 The clock muxes hold no flops, and the clock gates hold only their latches,
 which are not scanned. Every other flop, including the data synchronizers

@@ -38,8 +38,7 @@ module fext_regs
   localparam logic [7:0]  ADDR_COEF2    = 8'h05;
   localparam logic [7:0]  ADDR_STATUS   = 8'h06;
   localparam logic [7:0]  ADDR_ID       = 8'h07;
-  localparam logic [15:0] ID_VALUE      = 16'hFE01;
-  localparam logic [1:0]  ID_REVISION   = 2'b10;
+  localparam logic [15:0] ID_VALUE      = 16'hFE02;
   localparam logic [7:0]  CTRL_RESET    = 8'h43;
 
   typedef enum logic [1:0] {
@@ -120,13 +119,11 @@ module fext_regs
   assign status_local = {14'd0, root_reset_flag, 1'b0};
 
   // run the four-phase port
-  // MUTE and the ID's metal revision are read on this side, where the clk_reg
-  // period leaves room for the change's cells. MUTE changes only when the root
-  // side serves a CTRL write or resets, so it is still while a read is served,
-  // as root_rdata is.
   // A request is forwarded only when the root side is out of reset, has
   // finished its clear and has lowered its last acknowledge. A root reset
   // that meets the request completes it with zero data and ROOT_RESET.
+  // root_in_reset comes from one clk_reg flop in fext_rstgen, so every flop
+  // here takes the reset branch at the same edge.
   always_ff @(posedge clk_reg) begin
     if (rst_reg) begin
       port_state      <= PORT_IDLE;
@@ -153,10 +150,6 @@ module fext_regs
             req_level <= 1'b0;
             if (!req_write && req_addr == ADDR_STATUS) begin
               reg_rdata <= root_rdata | status_local;
-            end else if (!req_write && req_addr == ADDR_CTRL) begin
-              reg_rdata <= root_rdata | {4'd0, mute, 8'd0};
-            end else if (!req_write && req_addr == ADDR_ID) begin
-              reg_rdata <= {root_rdata[15:2], ID_REVISION};
             end else begin
               reg_rdata <= root_rdata;
             end
@@ -202,7 +195,7 @@ module fext_regs
   // decode reads
   always_comb begin
     case (req_addr)
-      ADDR_CTRL:     read_value = {8'd0, ctrl};
+      ADDR_CTRL:     read_value = {4'd0, mute, ctrl};
       ADDR_FREEZE:   read_value = {4'd0, freeze};
       ADDR_COEF_SEL: read_value = {8'd0, coef_sel};
       ADDR_COEF1:    read_value = holding[31:16];
@@ -220,6 +213,10 @@ module fext_regs
   // serve requests on the root side
   // A request whose level falls before it is answered was dropped by rst_reg.
   // The root side then finishes any coefficient read without acknowledging.
+  // root_rdata is not reset. It changes only when a request is served, so a
+  // root reset never changes the data that the clk_reg side may be capturing
+  // in the edge before it sees the reset, and the check that follows the
+  // capture judges data that the root side served.
   always_ff @(posedge clk) begin
     if (rst) begin
       root_state <= ROOT_IDLE;
@@ -230,7 +227,6 @@ module fext_regs
       freeze     <= '0;
       coef_sel   <= '0;
       holding    <= '0;
-      root_rdata <= '0;
       rd_valid   <= '0;
       rd_term    <= '0;
       rd_bin     <= '0;

@@ -22,8 +22,10 @@ module fext_rstgen (
   logic [1:0] qtr_sync;
   logic [1:0] reg_sync;
   logic [1:0] seen_sync;
+  logic       seen_q;
 
-  // These are the only flops with an asynchronous reset. They are not scanned.
+  // The synchronizers are the only flops with an asynchronous reset. No flop
+  // of this module is scanned.
   // The clock gates' counter has a synchronizer of its own ahead of the gates,
   // because the gates that it closes stop the other domains' synchronizers.
   always_ff @(posedge src_clk or negedge rst_n) begin
@@ -75,6 +77,13 @@ module fext_rstgen (
     end
   end
 
+  // The clk_reg synchronizer's output falls asynchronously when rst_n falls,
+  // so only this flop samples it. Every flop of the register port then takes
+  // its reset decision from this flop at the same clk_reg edge.
+  always_ff @(posedge reg_clk) begin
+    seen_q <= seen_sync[1];
+  end
+
   // release each reset from its synchronizer
   // Shift mode needs no bypass because the tester holds both resets high
   // while it shifts, and the synchronizers then run on scan_clk.
@@ -87,6 +96,6 @@ module fext_rstgen (
   // bounds without the synchronizer's clear arc.
   assign qtr_open      = qtr_sync[1] && rst_n;
   assign rst_reg       = !reg_sync[1];
-  assign root_in_reset = !seen_sync[1];
+  assign root_in_reset = !seen_q;
 
 endmodule

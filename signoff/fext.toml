@@ -70,7 +70,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous port, asserted directly and released through a two-stage synchronizer on each clock"
+reason = "asynchronous port, asserted directly and released through a two-stage synchronizer on each clock. On clk_reg one more flop samples its synchronizer, and the register port takes the root reset from that flop alone"
 
 [[crossing]]
 scheme = "reset"
@@ -88,7 +88,7 @@ reason = "in shift every domain runs on scan_clk, and the tester holds both rese
 scheme = "reset"
 from = ["rst_n"]
 modes = ["capture"]
-reason = "asynchronous port, asserted directly and released through the two-stage synchronizers, which run on scan_clk in capture"
+reason = "asynchronous port, asserted directly and released through the two-stage synchronizers, which run on scan_clk in capture. The register port takes the root reset from one flop that samples its synchronizer"
 
 [[crossing]]
 scheme = "reset"
