@@ -47,7 +47,8 @@ Ports
      - in
      - 32
      - clk_qtr
-     - Slicer error of pair p at [8p+7:8p], two's complement
+     - Slicer error of pair p at [8p+7:8p], two's complement: slicer input
+       minus decision, after ``line_est`` is subtracted, in ``line_est`` LSBs
    * - ``line_in_valid``
      - in
      - 1
@@ -62,8 +63,9 @@ Ports
      - out
      - 40
      - clk_qtr
-     - Estimate of victim i at [10i+9:10i], two's complement, 0 when not
-       valid or while victim i is muted
+     - Estimate of victim i at [10i+9:10i], which the DSP subtracts from its
+       slicer input, two's complement, 0 when not valid or while victim i is
+       muted
    * - ``line_est_valid``
      - out
      - 1
@@ -287,7 +289,8 @@ Handshake
 The port is a level four-phase handshake on clk_reg. You raise ``reg_req``
 with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and hold them until
 ``reg_ack`` rises. The block raises ``reg_ack`` with ``reg_rdata`` valid. You
-then lower ``reg_req``, and the block lowers ``reg_ack``. A new request may
+then lower ``reg_req``, and the block lowers ``reg_ack`` at the first clk_reg
+edge that samples ``reg_req`` low. A new request may
 start once ``reg_ack`` is low. On a write acknowledge ``reg_rdata`` is 0.
 
 Registers
@@ -306,6 +309,8 @@ Registers
      - rw
      - [3:0] step, [7:4] leak (0 means no leakage), [11:8] MUTE, where bit i
        mutes victim i. Reset 0x0043 (step 3, leak 4, no victim muted).
+       The reset value is a start value. Set the step and leak for your
+       channel, because a leak of 4 holds every coefficient well short of it.
    * - 0x01
      - FREEZE
      - rw
@@ -345,6 +350,7 @@ Registers
      - Read 0, writes ignored
 
 Bits of a register that the table does not name read 0 and ignore writes. A
+register of access r ignores writes, and a write to COEF0 copies nothing. A
 write to STATUS clears FRAME_ERR where bit 0 is 1 and ROOT_RESET where bit 1 is
 1, and changes nothing else. CTRL, FREEZE, COEF_SEL, FRAME_ERR, the round count
 and the holding register are in the clk_root domain and are reset by
@@ -420,9 +426,14 @@ Where requests meet
        first
    * - STATUS clear in the same cycle as a new framing error or a new
        reset completion
-     - The bit stays set
+     - The bit stays set. FRAME_ERR is set within 2 clk_qtr cycles after the
+       edge that captures the symbol that makes the error, and a STATUS clear
+       acts when the root side serves the write, before ``reg_ack`` rises.
    * - STATUS read during a round frame
-     - The round count before or after that round, order free
+     - The round count before or after that round, order free. A round's
+       writes and its count land within 44 clk_qtr cycles after its round
+       frame starts, and its window's writes within 30 clk_qtr cycles after
+       its window frame starts.
    * - Register read while the line is idle
      - Served within the acknowledge time above
    * - ``clk_sync`` during traffic
@@ -448,7 +459,8 @@ Where requests meet
    * - Framing error during a round
      - Rounds whose round frame has started land. A round whose round frame
        would follow the error is skipped, and a window whose window frame
-       would follow it is dropped.
+       would follow it is dropped. A frame that starts in the cycle of the
+       error counts as started.
 
 Resets
 ======

@@ -140,7 +140,7 @@ An accepted block's processing frame starts in cycle s+23 (``frame_start``,
 one clk_qtr cycle). Consecutive block starts are at least 22 cycles apart, so
 frames are at least 22 clk_qtr cycles (88 clk_root cycles) apart whatever the
 valid pattern inside each block. An evenly spread pattern (64 valid symbols in
-every 90 root cycles) gives 22 or 23 cycles, that is 88 or 92 root cycles. The
+every 90 clk_qtr cycles) gives 22 or 23 cycles, that is 88 or 92 root cycles. The
 workload run, which mixes the admitted patterns, takes 88 to 89 root cycles
 per block on average.
 
