@@ -35,7 +35,7 @@ GDS_VERSION := $(shell klayout -v 2>/dev/null)
 .PHONY: publish formal formal-cases monitors final-picture feeds all synth floorplan gplace place picture ci-flow check-floorplan check-floorplan-cases check-spares check-spares-cases cts route final gds eco \
   signoff signoff-pair signoff-beside views check-views check-views-cases clean FORCE \
   own-checks clock-check crossing-report cell-mix scan-shift fourstate clamp-tests clamp-cases equivalence exception-compare gate-enables check-own-cases \
-  excepted-endpoints excepted-endpoints-cases worst-paths mute-tests
+  excepted-endpoints excepted-endpoints-cases worst-paths mute-tests port-reset port-reset-cases
 .DELETE_ON_ERROR:
 
 all: place
@@ -247,7 +247,7 @@ check_verdict = grep -E '^(PASS|FAIL) |^    |^[0-9]+ passed, [0-9]+ failed$$' $(
 $(CHECK_DIR):
 	mkdir -p $@
 
-own-checks: check-floorplan check-spares cell-mix scan-shift fourstate clamp-tests netlist-reset clock-check gate-enables crossing-report exception-compare excepted-endpoints check-views equivalence monitors formal mute-tests
+own-checks: check-floorplan check-spares cell-mix scan-shift fourstate clamp-tests netlist-reset clock-check gate-enables crossing-report exception-compare excepted-endpoints check-views equivalence monitors formal mute-tests port-reset port-reset-cases
 
 clock-check: $(CHECK_SESSIONS:%=$(CHECK_DIR)/clock_%.pass)
 
@@ -714,6 +714,55 @@ MUTE_RUNS := '+test=mute_regs +seed=7' '+test=mute_idle +seed=8' '+test=mute_vic
 
 mute-tests: | $(CHECK_DIR)
 	@bash scripts/bench_runs.sh . $(CHECK_DIR)/mute $(MUTE_RUNS)
+
+# Register port reset tests
+# A gate netlist of the port, each flop with its own random delay at D, so that
+# a fall of rst_n reaches the flops at different times.
+PORT_RESET := build/port_reset
+PORT_RESET_SEEDS ?= 1 2 3 4 5
+PORT_RESET_PATCH := tests/cases/port_reset_unmended.patch
+PORT_RESET_RDATA_PATCH := tests/cases/port_reset_rdata.patch
+PORT_RESET_SOURCES := tests/port_unit.sv tests/port_flops.sv tests/port_reset_tb.sv scripts/port_reset.sh
+
+port-reset port-reset-cases: export UNIT_SYNTHESIZE := $(UNIT_SYNTHESIZE)
+
+port-reset: $(RTL) $(PORT_RESET_SOURCES)
+	bash scripts/port_reset.sh rtl $(PORT_RESET)/mended $(PORT_RESET_SEEDS)
+
+# Release 1.3's port must fail with a hang or stale data. Both need the skew,
+# since zero-delay runs of it show only the early reset decision. The mended
+# reset flop with release 1.3's read data path must return wrong data in some
+# seed: a root reset then clears read data that the port is capturing.
+port-reset-cases: $(RTL) $(PORT_RESET_SOURCES) $(PORT_RESET_PATCH) $(PORT_RESET_RDATA_PATCH)
+	@copy=$(PORT_RESET)/unmended; log=$$copy/run.log; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+	  patch -s -p1 -d $$copy < $(PORT_RESET_PATCH) || { echo "unmended: the patch does not apply"; exit 1; }; \
+	  echo "unmended: running, log in $$log"; \
+	  if bash scripts/port_reset.sh $$copy/rtl $$copy $(PORT_RESET_SEEDS) > $$log 2>&1; then \
+	    echo "unmended: accepted, but must fail"; exit 1; \
+	  fi; \
+	  seeds=$$(echo $(PORT_RESET_SEEDS) | wc -w); \
+	  verdicts=$$(grep -cE '^port reset: seed [0-9]+: FAIL, ' $$log || true); \
+	  if [ "$$verdicts" -ne "$$seeds" ]; then \
+	    echo "unmended: not rejected with a verdict by every seed"; grep -E '^port reset' $$log | sed 's/^/  /'; exit 1; \
+	  fi; \
+	  if ! grep -qE '^port reset: seed [0-9]+: failure kinds: .*(hang|stale data|data changed under ack)' $$log; then \
+	    echo "unmended: rejected, but with neither a hang nor stale data"; grep -E 'failure kinds' $$log | sed 's/^/  /'; exit 1; \
+	  fi; \
+	  echo "unmended: rejected as it must be"; \
+	  grep -E '^port reset: seed [0-9]+: (FAIL|failure kinds)' $$log | sed 's/^port reset: /  /'
+	@copy=$(PORT_RESET)/rdata; log=$$copy/run.log; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+	  patch -s -p1 -d $$copy < $(PORT_RESET_RDATA_PATCH) || { echo "rdata: the patch does not apply"; exit 1; }; \
+	  echo "rdata: running, log in $$log"; \
+	  if bash scripts/port_reset.sh $$copy/rtl $$copy $(PORT_RESET_SEEDS) > $$log 2>&1; then \
+	    echo "rdata: accepted, but must fail"; exit 1; \
+	  fi; \
+	  if ! grep -qE '^port reset: seed [0-9]+: failure kinds: .*(wrong data|stale data|data changed under ack)' $$log; then \
+	    echo "rdata: rejected, but with no wrong data"; grep -E '^port reset' $$log | sed 's/^/  /'; exit 1; \
+	  fi; \
+	  echo "rdata: rejected as it must be"; \
+	  grep -E '^port reset: seed [0-9]+: (FAIL|failure kinds)' $$log | sed 's/^port reset: /  /'
 
 clean:
 	rm -rf $(BUILD)

@@ -882,9 +882,10 @@ or run is not written or has not run yet.
        clears, and ``root_in_reset`` comes from that flop alone. The port
        sees the reset at the second or third clk_reg edge after the fall.
      - ``make port-reset``: the port's gate netlist with a random D delay on
-       every flop fails on the release 1.3 RTL
-       (``tests/cases/port_reset_unmended.patch``) and passes on the mended
-       one
+       every flop passes on the mended RTL, and ``make port-reset-cases``
+       shows it failing on release 1.3's RTL
+       (``tests/cases/port_reset_unmended.patch``) with hangs, stale data
+       and data changed under ``reg_ack``
    * - RP-2
      - Once the port sees the reset an edge later, it may capture read data
        in the edge before. ``root_rdata`` was reset by ``rst_root``, and
@@ -894,7 +895,10 @@ or run is not written or has not run yet.
      - ``root_rdata`` is not reset and changes only when the root side
        serves a request. MUTE and the ID are read into it on the root side,
        so the port captures nothing that a root reset changes.
-     - ``make port-reset``; sign-off crossings (one qualified crossing,
+     - ``make port-reset-cases``: the mended reset flop with release 1.3's
+       ``fext_regs`` (``tests/cases/port_reset_rdata.patch``) returns a
+       STATUS read with some bits cleared in seeds 3 and 5, and the mended
+       RTL passes; sign-off crossings (one qualified crossing,
        ``root_rdata`` to ``reg_rdata``)
    * - RP-3
      - Other signals that ``rst_n`` or ``rst_reg_n`` assert asynchronously
