@@ -9,13 +9,13 @@ END UNITS
 MACRO fext
   FOREIGN fext 0 0 ;
   CLASS BLOCK ;
-  SIZE 175.716 BY 281.07 ;
+  SIZE 175.878 BY 281.34 ;
   PIN clk_reg
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  36.288 280.986 36.312 281.07 ;
+        RECT  43.104 281.256 43.128 281.34 ;
     END
   END clk_reg
   PIN clk_root
@@ -23,7 +23,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 140.544 0.084 140.568 ;
+        RECT  0 140.832 0.084 140.856 ;
     END
   END clk_root
   PIN clk_sync
@@ -31,7 +31,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 140.064 0.084 140.088 ;
+        RECT  0 139.872 0.084 139.896 ;
     END
   END clk_sync
   PIN line_block_start
@@ -39,7 +39,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 253.92 0.084 253.944 ;
+        RECT  0 251.808 0.084 251.832 ;
     END
   END line_block_start
   PIN line_dec[0]
@@ -47,7 +47,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 257.376 0.084 257.4 ;
+        RECT  0 257.952 0.084 257.976 ;
     END
   END line_dec[0]
   PIN line_dec[10]
@@ -55,7 +55,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 261.6 0.084 261.624 ;
+        RECT  0 258.336 0.084 258.36 ;
     END
   END line_dec[10]
   PIN line_dec[11]
@@ -63,7 +63,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 262.464 0.084 262.488 ;
+        RECT  0 249.216 0.084 249.24 ;
     END
   END line_dec[11]
   PIN line_dec[12]
@@ -71,7 +71,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 266.976 0.084 267 ;
+        RECT  0 260.544 0.084 260.568 ;
     END
   END line_dec[12]
   PIN line_dec[13]
@@ -79,7 +79,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 263.328 0.084 263.352 ;
+        RECT  0 262.848 0.084 262.872 ;
     END
   END line_dec[13]
   PIN line_dec[14]
@@ -87,7 +87,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 265.248 0.084 265.272 ;
+        RECT  0 267.072 0.084 267.096 ;
     END
   END line_dec[14]
   PIN line_dec[15]
@@ -95,7 +95,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 261.888 0.084 261.912 ;
+        RECT  0 250.272 0.084 250.296 ;
     END
   END line_dec[15]
   PIN line_dec[1]
@@ -103,7 +103,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 254.784 0.084 254.808 ;
+        RECT  0 259.392 0.084 259.416 ;
     END
   END line_dec[1]
   PIN line_dec[2]
@@ -111,7 +111,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 254.304 0.084 254.328 ;
+        RECT  0 259.68 0.084 259.704 ;
     END
   END line_dec[2]
   PIN line_dec[3]
@@ -119,7 +119,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 266.496 0.084 266.52 ;
+        RECT  0 249.888 0.084 249.912 ;
     END
   END line_dec[3]
   PIN line_dec[4]
@@ -127,7 +127,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 258.144 0.084 258.168 ;
+        RECT  0 257.472 0.084 257.496 ;
     END
   END line_dec[4]
   PIN line_dec[5]
@@ -135,7 +135,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 259.968 0.084 259.992 ;
+        RECT  0 248.16 0.084 248.184 ;
     END
   END line_dec[5]
   PIN line_dec[6]
@@ -143,7 +143,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 262.368 0.084 262.392 ;
+        RECT  0 257.184 0.084 257.208 ;
     END
   END line_dec[6]
   PIN line_dec[7]
@@ -151,7 +151,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 266.88 0.084 266.904 ;
+        RECT  0 249.504 0.084 249.528 ;
     END
   END line_dec[7]
   PIN line_dec[8]
@@ -159,7 +159,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 261.696 0.084 261.72 ;
+        RECT  0 262.08 0.084 262.104 ;
     END
   END line_dec[8]
   PIN line_dec[9]
@@ -167,7 +167,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 262.56 0.084 262.584 ;
+        RECT  0 248.736 0.084 248.76 ;
     END
   END line_dec[9]
   PIN line_err[0]
@@ -175,7 +175,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 197.184 0.084 197.208 ;
+        RECT  0 195.84 0.084 195.864 ;
     END
   END line_err[0]
   PIN line_err[10]
@@ -183,7 +183,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 199.68 0.084 199.704 ;
+        RECT  0 198.912 0.084 198.936 ;
     END
   END line_err[10]
   PIN line_err[11]
@@ -191,7 +191,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 199.968 0.084 199.992 ;
+        RECT  0 199.008 0.084 199.032 ;
     END
   END line_err[11]
   PIN line_err[12]
@@ -199,7 +199,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 199.008 0.084 199.032 ;
+        RECT  0 198.432 0.084 198.456 ;
     END
   END line_err[12]
   PIN line_err[13]
@@ -207,7 +207,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 199.104 0.084 199.128 ;
+        RECT  0 199.296 0.084 199.32 ;
     END
   END line_err[13]
   PIN line_err[14]
@@ -215,7 +215,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 199.488 0.084 199.512 ;
+        RECT  0 199.776 0.084 199.8 ;
     END
   END line_err[14]
   PIN line_err[15]
@@ -223,7 +223,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 199.776 0.084 199.8 ;
+        RECT  0 198.336 0.084 198.36 ;
     END
   END line_err[15]
   PIN line_err[16]
@@ -231,7 +231,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 198.72 0.084 198.744 ;
+        RECT  0 199.872 0.084 199.896 ;
     END
   END line_err[16]
   PIN line_err[17]
@@ -239,7 +239,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 199.872 0.084 199.896 ;
+        RECT  0 199.104 0.084 199.128 ;
     END
   END line_err[17]
   PIN line_err[18]
@@ -247,7 +247,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 200.16 0.084 200.184 ;
+        RECT  0 199.968 0.084 199.992 ;
     END
   END line_err[18]
   PIN line_err[19]
@@ -255,7 +255,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 202.368 0.084 202.392 ;
+        RECT  0 201.216 0.084 201.24 ;
     END
   END line_err[19]
   PIN line_err[1]
@@ -263,7 +263,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 196.704 0.084 196.728 ;
+        RECT  0 196.896 0.084 196.92 ;
     END
   END line_err[1]
   PIN line_err[20]
@@ -271,7 +271,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 208.032 0.084 208.056 ;
+        RECT  0 208.992 0.084 209.016 ;
     END
   END line_err[20]
   PIN line_err[21]
@@ -279,7 +279,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 212.352 0.084 212.376 ;
+        RECT  0 215.232 0.084 215.256 ;
     END
   END line_err[21]
   PIN line_err[22]
@@ -287,7 +287,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 220.992 0.084 221.016 ;
+        RECT  0 219.84 0.084 219.864 ;
     END
   END line_err[22]
   PIN line_err[23]
@@ -295,7 +295,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 220.032 0.084 220.056 ;
+        RECT  0 220.512 0.084 220.536 ;
     END
   END line_err[23]
   PIN line_err[24]
@@ -303,7 +303,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 220.896 0.084 220.92 ;
+        RECT  0 220.032 0.084 220.056 ;
     END
   END line_err[24]
   PIN line_err[25]
@@ -319,7 +319,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 220.128 0.084 220.152 ;
+        RECT  0 221.184 0.084 221.208 ;
     END
   END line_err[26]
   PIN line_err[27]
@@ -327,7 +327,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 221.952 0.084 221.976 ;
+        RECT  0 221.568 0.084 221.592 ;
     END
   END line_err[27]
   PIN line_err[28]
@@ -335,7 +335,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 221.28 0.084 221.304 ;
+        RECT  0 220.896 0.084 220.92 ;
     END
   END line_err[28]
   PIN line_err[29]
@@ -343,7 +343,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 222.048 0.084 222.072 ;
+        RECT  0 221.952 0.084 221.976 ;
     END
   END line_err[29]
   PIN line_err[2]
@@ -351,7 +351,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 196.32 0.084 196.344 ;
+        RECT  0 196.032 0.084 196.056 ;
     END
   END line_err[2]
   PIN line_err[30]
@@ -359,7 +359,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 222.816 0.084 222.84 ;
+        RECT  0 222.432 0.084 222.456 ;
     END
   END line_err[30]
   PIN line_err[31]
@@ -375,7 +375,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 197.376 0.084 197.4 ;
+        RECT  0 196.704 0.084 196.728 ;
     END
   END line_err[3]
   PIN line_err[4]
@@ -383,7 +383,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 196.224 0.084 196.248 ;
+        RECT  0 195.936 0.084 195.96 ;
     END
   END line_err[4]
   PIN line_err[5]
@@ -391,7 +391,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 198.24 0.084 198.264 ;
+        RECT  0 196.8 0.084 196.824 ;
     END
   END line_err[5]
   PIN line_err[6]
@@ -399,7 +399,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 197.952 0.084 197.976 ;
+        RECT  0 197.856 0.084 197.88 ;
     END
   END line_err[6]
   PIN line_err[7]
@@ -407,7 +407,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 197.568 0.084 197.592 ;
+        RECT  0 196.992 0.084 197.016 ;
     END
   END line_err[7]
   PIN line_err[8]
@@ -415,7 +415,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 198.624 0.084 198.648 ;
+        RECT  0 197.952 0.084 197.976 ;
     END
   END line_err[8]
   PIN line_err[9]
@@ -423,7 +423,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 198.144 0.084 198.168 ;
+        RECT  0 197.76 0.084 197.784 ;
     END
   END line_err[9]
   PIN line_est[0]
@@ -431,7 +431,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.464 0.084 58.488 ;
+        RECT  0 58.272 0.084 58.296 ;
     END
   END line_est[0]
   PIN line_est[10]
@@ -439,7 +439,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.944 0.084 58.968 ;
+        RECT  0 60 0.084 60.024 ;
     END
   END line_est[10]
   PIN line_est[11]
@@ -447,7 +447,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.52 0.084 59.544 ;
+        RECT  0 59.616 0.084 59.64 ;
     END
   END line_est[11]
   PIN line_est[12]
@@ -455,7 +455,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.424 0.084 59.448 ;
+        RECT  0 59.52 0.084 59.544 ;
     END
   END line_est[12]
   PIN line_est[13]
@@ -463,7 +463,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.904 0.084 59.928 ;
+        RECT  0 59.712 0.084 59.736 ;
     END
   END line_est[13]
   PIN line_est[14]
@@ -471,7 +471,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.616 0.084 59.64 ;
+        RECT  0 60.384 0.084 60.408 ;
     END
   END line_est[14]
   PIN line_est[15]
@@ -479,7 +479,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60 0.084 60.024 ;
+        RECT  0 59.232 0.084 59.256 ;
     END
   END line_est[15]
   PIN line_est[16]
@@ -487,7 +487,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.712 0.084 59.736 ;
+        RECT  0 59.424 0.084 59.448 ;
     END
   END line_est[16]
   PIN line_est[17]
@@ -495,7 +495,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.192 0.084 60.216 ;
+        RECT  0 59.328 0.084 59.352 ;
     END
   END line_est[17]
   PIN line_est[18]
@@ -503,7 +503,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.672 0.084 60.696 ;
+        RECT  0 60.096 0.084 60.12 ;
     END
   END line_est[18]
   PIN line_est[19]
@@ -511,7 +511,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.48 0.084 60.504 ;
+        RECT  0 59.904 0.084 59.928 ;
     END
   END line_est[19]
   PIN line_est[1]
@@ -519,7 +519,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.368 0.084 58.392 ;
+        RECT  0 58.176 0.084 58.2 ;
     END
   END line_est[1]
   PIN line_est[20]
@@ -527,7 +527,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.384 0.084 60.408 ;
+        RECT  0 60.576 0.084 60.6 ;
     END
   END line_est[20]
   PIN line_est[21]
@@ -535,7 +535,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.288 0.084 60.312 ;
+        RECT  0 60.672 0.084 60.696 ;
     END
   END line_est[21]
   PIN line_est[22]
@@ -543,7 +543,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.768 0.084 60.792 ;
+        RECT  0 61.632 0.084 61.656 ;
     END
   END line_est[22]
   PIN line_est[23]
@@ -551,7 +551,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.864 0.084 60.888 ;
+        RECT  0 60.768 0.084 60.792 ;
     END
   END line_est[23]
   PIN line_est[24]
@@ -559,7 +559,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.96 0.084 60.984 ;
+        RECT  0 61.056 0.084 61.08 ;
     END
   END line_est[24]
   PIN line_est[25]
@@ -567,7 +567,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.056 0.084 61.08 ;
+        RECT  0 60.48 0.084 60.504 ;
     END
   END line_est[25]
   PIN line_est[26]
@@ -575,7 +575,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.152 0.084 61.176 ;
+        RECT  0 60.864 0.084 60.888 ;
     END
   END line_est[26]
   PIN line_est[27]
@@ -583,7 +583,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.344 0.084 61.368 ;
+        RECT  0 61.248 0.084 61.272 ;
     END
   END line_est[27]
   PIN line_est[28]
@@ -591,7 +591,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.632 0.084 61.656 ;
+        RECT  0 61.152 0.084 61.176 ;
     END
   END line_est[28]
   PIN line_est[29]
@@ -599,7 +599,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.44 0.084 61.464 ;
+        RECT  0 60.96 0.084 60.984 ;
     END
   END line_est[29]
   PIN line_est[2]
@@ -607,7 +607,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.272 0.084 58.296 ;
+        RECT  0 58.848 0.084 58.872 ;
     END
   END line_est[2]
   PIN line_est[30]
@@ -615,7 +615,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 62.592 0.084 62.616 ;
+        RECT  0 61.824 0.084 61.848 ;
     END
   END line_est[30]
   PIN line_est[31]
@@ -623,7 +623,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 62.112 0.084 62.136 ;
+        RECT  0 61.344 0.084 61.368 ;
     END
   END line_est[31]
   PIN line_est[32]
@@ -631,7 +631,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 62.016 0.084 62.04 ;
+        RECT  0 61.536 0.084 61.56 ;
     END
   END line_est[32]
   PIN line_est[33]
@@ -639,7 +639,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.824 0.084 61.848 ;
+        RECT  0 61.728 0.084 61.752 ;
     END
   END line_est[33]
   PIN line_est[34]
@@ -647,7 +647,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 64.608 0.084 64.632 ;
+        RECT  0 61.44 0.084 61.464 ;
     END
   END line_est[34]
   PIN line_est[35]
@@ -655,7 +655,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 64.704 0.084 64.728 ;
+        RECT  0 61.92 0.084 61.944 ;
     END
   END line_est[35]
   PIN line_est[36]
@@ -663,7 +663,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 64.8 0.084 64.824 ;
+        RECT  0 62.592 0.084 62.616 ;
     END
   END line_est[36]
   PIN line_est[37]
@@ -671,7 +671,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 64.992 0.084 65.016 ;
+        RECT  0 63.456 0.084 63.48 ;
     END
   END line_est[37]
   PIN line_est[38]
@@ -679,7 +679,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 105.888 0.084 105.912 ;
+        RECT  0 64.608 0.084 64.632 ;
     END
   END line_est[38]
   PIN line_est[39]
@@ -687,7 +687,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 65.088 0.084 65.112 ;
+        RECT  0 65.856 0.084 65.88 ;
     END
   END line_est[39]
   PIN line_est[3]
@@ -695,7 +695,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.176 0.084 58.2 ;
+        RECT  0 58.08 0.084 58.104 ;
     END
   END line_est[3]
   PIN line_est[4]
@@ -703,7 +703,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.08 0.084 58.104 ;
+        RECT  0 59.136 0.084 59.16 ;
     END
   END line_est[4]
   PIN line_est[5]
@@ -711,7 +711,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.752 0.084 58.776 ;
+        RECT  0 57.888 0.084 57.912 ;
     END
   END line_est[5]
   PIN line_est[6]
@@ -719,7 +719,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.56 0.084 58.584 ;
+        RECT  0 58.464 0.084 58.488 ;
     END
   END line_est[6]
   PIN line_est[7]
@@ -735,7 +735,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.136 0.084 59.16 ;
+        RECT  0 57.984 0.084 58.008 ;
     END
   END line_est[8]
   PIN line_est[9]
@@ -743,7 +743,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.232 0.084 59.256 ;
+        RECT  0 58.368 0.084 58.392 ;
     END
   END line_est[9]
   PIN line_est_valid
@@ -751,7 +751,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.848 0.084 58.872 ;
+        RECT  0 125.952 0.084 125.976 ;
     END
   END line_est_valid
   PIN line_in_valid
@@ -759,7 +759,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 253.824 0.084 253.848 ;
+        RECT  0 253.056 0.084 253.08 ;
     END
   END line_in_valid
   PIN reg_ack
@@ -767,7 +767,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.624 280.986 138.648 281.07 ;
+        RECT  137.664 281.256 137.688 281.34 ;
     END
   END reg_ack
   PIN reg_addr[0]
@@ -775,7 +775,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.72 280.986 138.744 281.07 ;
+        RECT  139.392 281.256 139.416 281.34 ;
     END
   END reg_addr[0]
   PIN reg_addr[1]
@@ -783,7 +783,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.392 280.986 139.416 281.07 ;
+        RECT  139.296 281.256 139.32 281.34 ;
     END
   END reg_addr[1]
   PIN reg_addr[2]
@@ -791,7 +791,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.296 280.986 139.32 281.07 ;
+        RECT  138.72 281.256 138.744 281.34 ;
     END
   END reg_addr[2]
   PIN reg_addr[3]
@@ -799,7 +799,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.104 280.986 139.128 281.07 ;
+        RECT  138.624 281.256 138.648 281.34 ;
     END
   END reg_addr[3]
   PIN reg_addr[4]
@@ -807,7 +807,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.088 280.986 137.112 281.07 ;
+        RECT  139.008 281.256 139.032 281.34 ;
     END
   END reg_addr[4]
   PIN reg_addr[5]
@@ -815,7 +815,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.28 280.986 137.304 281.07 ;
+        RECT  138.912 281.256 138.936 281.34 ;
     END
   END reg_addr[5]
   PIN reg_addr[6]
@@ -823,7 +823,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.856 280.986 137.88 281.07 ;
+        RECT  138.336 281.256 138.36 281.34 ;
     END
   END reg_addr[6]
   PIN reg_addr[7]
@@ -831,7 +831,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.24 280.986 138.264 281.07 ;
+        RECT  137.952 281.256 137.976 281.34 ;
     END
   END reg_addr[7]
   PIN reg_rdata[0]
@@ -839,7 +839,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.968 280.986 139.992 281.07 ;
+        RECT  140.64 281.256 140.664 281.34 ;
     END
   END reg_rdata[0]
   PIN reg_rdata[10]
@@ -847,7 +847,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.544 280.986 140.568 281.07 ;
+        RECT  140.544 281.256 140.568 281.34 ;
     END
   END reg_rdata[10]
   PIN reg_rdata[11]
@@ -855,7 +855,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.448 280.986 140.472 281.07 ;
+        RECT  140.448 281.256 140.472 281.34 ;
     END
   END reg_rdata[11]
   PIN reg_rdata[12]
@@ -863,7 +863,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.352 280.986 140.376 281.07 ;
+        RECT  140.352 281.256 140.376 281.34 ;
     END
   END reg_rdata[12]
   PIN reg_rdata[13]
@@ -871,7 +871,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.256 280.986 140.28 281.07 ;
+        RECT  140.256 281.256 140.28 281.34 ;
     END
   END reg_rdata[13]
   PIN reg_rdata[14]
@@ -879,7 +879,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.16 280.986 140.184 281.07 ;
+        RECT  140.16 281.256 140.184 281.34 ;
     END
   END reg_rdata[14]
   PIN reg_rdata[15]
@@ -887,7 +887,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.064 280.986 140.088 281.07 ;
+        RECT  140.064 281.256 140.088 281.34 ;
     END
   END reg_rdata[15]
   PIN reg_rdata[1]
@@ -895,7 +895,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.776 280.986 139.8 281.07 ;
+        RECT  139.2 281.256 139.224 281.34 ;
     END
   END reg_rdata[1]
   PIN reg_rdata[2]
@@ -903,7 +903,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.872 280.986 139.896 281.07 ;
+        RECT  139.872 281.256 139.896 281.34 ;
     END
   END reg_rdata[2]
   PIN reg_rdata[3]
@@ -911,7 +911,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.68 280.986 139.704 281.07 ;
+        RECT  139.968 281.256 139.992 281.34 ;
     END
   END reg_rdata[3]
   PIN reg_rdata[4]
@@ -919,7 +919,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.584 280.986 139.608 281.07 ;
+        RECT  139.776 281.256 139.8 281.34 ;
     END
   END reg_rdata[4]
   PIN reg_rdata[5]
@@ -927,7 +927,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.488 280.986 139.512 281.07 ;
+        RECT  139.68 281.256 139.704 281.34 ;
     END
   END reg_rdata[5]
   PIN reg_rdata[6]
@@ -935,7 +935,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.2 280.986 139.224 281.07 ;
+        RECT  139.584 281.256 139.608 281.34 ;
     END
   END reg_rdata[6]
   PIN reg_rdata[7]
@@ -943,7 +943,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.008 280.986 139.032 281.07 ;
+        RECT  139.488 281.256 139.512 281.34 ;
     END
   END reg_rdata[7]
   PIN reg_rdata[8]
@@ -951,7 +951,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.912 280.986 138.936 281.07 ;
+        RECT  139.104 281.256 139.128 281.34 ;
     END
   END reg_rdata[8]
   PIN reg_rdata[9]
@@ -959,7 +959,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.816 280.986 138.84 281.07 ;
+        RECT  138.816 281.256 138.84 281.34 ;
     END
   END reg_rdata[9]
   PIN reg_req
@@ -967,7 +967,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.528 280.986 138.552 281.07 ;
+        RECT  137.28 281.256 137.304 281.34 ;
     END
   END reg_req
   PIN reg_wdata[0]
@@ -975,7 +975,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.144 280.986 138.168 281.07 ;
+        RECT  138.528 281.256 138.552 281.34 ;
     END
   END reg_wdata[0]
   PIN reg_wdata[10]
@@ -983,7 +983,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.664 280.986 137.688 281.07 ;
+        RECT  135.072 281.256 135.096 281.34 ;
     END
   END reg_wdata[10]
   PIN reg_wdata[11]
@@ -991,7 +991,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.568 280.986 137.592 281.07 ;
+        RECT  135.552 281.256 135.576 281.34 ;
     END
   END reg_wdata[11]
   PIN reg_wdata[12]
@@ -999,7 +999,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  35.424 280.986 35.448 281.07 ;
+        RECT  35.52 281.256 35.544 281.34 ;
     END
   END reg_wdata[12]
   PIN reg_wdata[13]
@@ -1007,7 +1007,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  35.328 280.986 35.352 281.07 ;
+        RECT  35.424 281.256 35.448 281.34 ;
     END
   END reg_wdata[13]
   PIN reg_wdata[14]
@@ -1015,7 +1015,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  35.232 280.986 35.256 281.07 ;
+        RECT  35.328 281.256 35.352 281.34 ;
     END
   END reg_wdata[14]
   PIN reg_wdata[15]
@@ -1023,7 +1023,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  35.136 280.986 35.16 281.07 ;
+        RECT  35.232 281.256 35.256 281.34 ;
     END
   END reg_wdata[15]
   PIN reg_wdata[1]
@@ -1031,7 +1031,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.432 280.986 138.456 281.07 ;
+        RECT  138.432 281.256 138.456 281.34 ;
     END
   END reg_wdata[1]
   PIN reg_wdata[2]
@@ -1039,7 +1039,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.336 280.986 138.36 281.07 ;
+        RECT  137.568 281.256 137.592 281.34 ;
     END
   END reg_wdata[2]
   PIN reg_wdata[3]
@@ -1047,7 +1047,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.048 280.986 138.072 281.07 ;
+        RECT  135.456 281.256 135.48 281.34 ;
     END
   END reg_wdata[3]
   PIN reg_wdata[4]
@@ -1055,7 +1055,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.952 280.986 137.976 281.07 ;
+        RECT  135.264 281.256 135.288 281.34 ;
     END
   END reg_wdata[4]
   PIN reg_wdata[5]
@@ -1063,7 +1063,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.76 280.986 137.784 281.07 ;
+        RECT  134.784 281.256 134.808 281.34 ;
     END
   END reg_wdata[5]
   PIN reg_wdata[6]
@@ -1071,7 +1071,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.472 280.986 137.496 281.07 ;
+        RECT  138.048 281.256 138.072 281.34 ;
     END
   END reg_wdata[6]
   PIN reg_wdata[7]
@@ -1079,7 +1079,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.376 280.986 137.4 281.07 ;
+        RECT  137.184 281.256 137.208 281.34 ;
     END
   END reg_wdata[7]
   PIN reg_wdata[8]
@@ -1087,7 +1087,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.184 280.986 137.208 281.07 ;
+        RECT  134.688 281.256 134.712 281.34 ;
     END
   END reg_wdata[8]
   PIN reg_wdata[9]
@@ -1095,7 +1095,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.992 280.986 137.016 281.07 ;
+        RECT  134.592 281.256 134.616 281.34 ;
     END
   END reg_wdata[9]
   PIN reg_write
@@ -1103,7 +1103,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.896 280.986 136.92 281.07 ;
+        RECT  138.24 281.256 138.264 281.34 ;
     END
   END reg_write
   PIN rst_n
@@ -1111,7 +1111,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 133.536 0.084 133.56 ;
+        RECT  0 147.264 0.084 147.288 ;
     END
   END rst_n
   PIN rst_reg_n
@@ -1119,7 +1119,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  128.832 280.986 128.856 281.07 ;
+        RECT  135.168 281.256 135.192 281.34 ;
     END
   END rst_reg_n
   PIN scan_clk
@@ -1127,7 +1127,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  59.328 0 59.352 0.084 ;
+        RECT  62.88 0 62.904 0.084 ;
     END
   END scan_clk
   PIN scan_en
@@ -1135,7 +1135,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  107.616 0 107.64 0.084 ;
+        RECT  108.384 0 108.408 0.084 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1143,7 +1143,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  66.912 0 66.936 0.084 ;
+        RECT  17.664 0 17.688 0.084 ;
     END
   END scan_in[0]
   PIN scan_in[10]
@@ -1151,7 +1151,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  17.664 0 17.688 0.084 ;
+        RECT  158.112 0 158.136 0.084 ;
     END
   END scan_in[10]
   PIN scan_in[11]
@@ -1159,7 +1159,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  17.856 0 17.88 0.084 ;
+        RECT  17.76 0 17.784 0.084 ;
     END
   END scan_in[11]
   PIN scan_in[12]
@@ -1167,7 +1167,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  28.704 0 28.728 0.084 ;
+        RECT  17.856 0 17.88 0.084 ;
     END
   END scan_in[12]
   PIN scan_in[13]
@@ -1175,7 +1175,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  47.52 0 47.544 0.084 ;
+        RECT  31.488 0 31.512 0.084 ;
     END
   END scan_in[13]
   PIN scan_in[14]
@@ -1183,7 +1183,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  59.904 0 59.928 0.084 ;
+        RECT  45.6 0 45.624 0.084 ;
     END
   END scan_in[14]
   PIN scan_in[15]
@@ -1191,7 +1191,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  17.568 0 17.592 0.084 ;
+        RECT  62.112 0 62.136 0.084 ;
     END
   END scan_in[15]
   PIN scan_in[1]
@@ -1199,7 +1199,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  88.608 0 88.632 0.084 ;
+        RECT  64.992 0 65.016 0.084 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -1207,7 +1207,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  97.344 0 97.368 0.084 ;
+        RECT  79.392 0 79.416 0.084 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -1215,7 +1215,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  108.096 0 108.12 0.084 ;
+        RECT  97.728 0 97.752 0.084 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -1223,7 +1223,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  112.992 0 113.016 0.084 ;
+        RECT  103.968 0 103.992 0.084 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -1231,7 +1231,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.248 0 121.272 0.084 ;
+        RECT  111.072 0 111.096 0.084 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -1239,7 +1239,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.48 0 132.504 0.084 ;
+        RECT  120.576 0 120.6 0.084 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -1247,7 +1247,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.352 0 140.376 0.084 ;
+        RECT  125.856 0 125.88 0.084 ;
     END
   END scan_in[7]
   PIN scan_in[8]
@@ -1255,7 +1255,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  150.24 0 150.264 0.084 ;
+        RECT  135.552 0 135.576 0.084 ;
     END
   END scan_in[8]
   PIN scan_in[9]
@@ -1263,7 +1263,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  157.824 0 157.848 0.084 ;
+        RECT  145.44 0 145.464 0.084 ;
     END
   END scan_in[9]
   PIN scan_mode
@@ -1271,7 +1271,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.064 0 68.088 0.084 ;
+        RECT  70.08 0 70.104 0.084 ;
     END
   END scan_mode
   PIN scan_out[0]
@@ -1279,7 +1279,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.472 0 137.496 0.084 ;
+        RECT  36.288 0 36.312 0.084 ;
     END
   END scan_out[0]
   PIN scan_out[10]
@@ -1287,7 +1287,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  17.76 0 17.784 0.084 ;
+        RECT  158.208 0 158.232 0.084 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -1295,7 +1295,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  27.648 0 27.672 0.084 ;
+        RECT  17.952 0 17.976 0.084 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -1303,7 +1303,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  33.408 0 33.432 0.084 ;
+        RECT  23.808 0 23.832 0.084 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -1311,7 +1311,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  53.952 0 53.976 0.084 ;
+        RECT  30.816 0 30.84 0.084 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -1319,7 +1319,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.16 0 68.184 0.084 ;
+        RECT  53.568 0 53.592 0.084 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -1327,7 +1327,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  19.968 0 19.992 0.084 ;
+        RECT  72.672 0 72.696 0.084 ;
     END
   END scan_out[15]
   PIN scan_out[1]
@@ -1335,7 +1335,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  96.384 0 96.408 0.084 ;
+        RECT  82.56 0 82.584 0.084 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1343,7 +1343,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  101.76 0 101.784 0.084 ;
+        RECT  138.624 0 138.648 0.084 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1351,7 +1351,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  113.088 0 113.112 0.084 ;
+        RECT  104.448 0 104.472 0.084 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1359,7 +1359,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120.768 0 120.792 0.084 ;
+        RECT  110.4 0 110.424 0.084 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1367,7 +1367,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  124.608 0 124.632 0.084 ;
+        RECT  115.296 0 115.32 0.084 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1375,7 +1375,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.416 0 136.44 0.084 ;
+        RECT  129.888 0 129.912 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1383,7 +1383,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  150.72 0 150.744 0.084 ;
+        RECT  135.456 0 135.48 0.084 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -1391,7 +1391,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  158.016 0 158.04 0.084 ;
+        RECT  146.304 0 146.328 0.084 ;
     END
   END scan_out[8]
   PIN scan_out[9]
@@ -1399,7 +1399,7 @@ MACRO fext
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  158.112 0 158.136 0.084 ;
+        RECT  155.136 0 155.16 0.084 ;
     END
   END scan_out[9]
   PIN VDD
@@ -1407,38 +1407,38 @@ MACRO fext
     USE POWER ;
     PORT
       LAYER M7 ;
-        RECT  173.23 2.151 173.774 278.919 ;
-        RECT  167.83 2.151 168.374 278.919 ;
-        RECT  162.43 2.151 162.974 278.919 ;
-        RECT  157.03 2.151 157.574 278.919 ;
-        RECT  151.63 2.151 152.174 278.919 ;
-        RECT  146.23 2.151 146.774 278.919 ;
-        RECT  140.83 2.151 141.374 278.919 ;
-        RECT  135.43 2.151 135.974 278.919 ;
-        RECT  130.03 2.151 130.574 278.919 ;
-        RECT  124.63 2.151 125.174 278.919 ;
-        RECT  119.23 2.151 119.774 278.919 ;
-        RECT  113.83 2.151 114.374 278.919 ;
-        RECT  108.43 2.151 108.974 278.919 ;
-        RECT  103.03 2.151 103.574 278.919 ;
-        RECT  97.63 2.151 98.174 278.919 ;
-        RECT  92.23 2.151 92.774 278.919 ;
-        RECT  86.83 2.151 87.374 278.919 ;
-        RECT  81.43 2.151 81.974 278.919 ;
-        RECT  76.03 2.151 76.574 278.919 ;
-        RECT  70.63 2.151 71.174 278.919 ;
-        RECT  65.23 2.151 65.774 278.919 ;
-        RECT  59.83 2.151 60.374 278.919 ;
-        RECT  54.43 2.151 54.974 278.919 ;
-        RECT  49.03 2.151 49.574 278.919 ;
-        RECT  43.63 2.151 44.174 278.919 ;
-        RECT  38.23 2.151 38.774 278.919 ;
-        RECT  32.83 2.151 33.374 278.919 ;
-        RECT  27.43 2.151 27.974 278.919 ;
-        RECT  22.03 2.151 22.574 278.919 ;
-        RECT  16.63 2.151 17.174 278.919 ;
-        RECT  11.23 2.151 11.774 278.919 ;
-        RECT  5.83 2.151 6.374 278.919 ;
+        RECT  173.23 2.151 173.774 279.189 ;
+        RECT  167.83 2.151 168.374 279.189 ;
+        RECT  162.43 2.151 162.974 279.189 ;
+        RECT  157.03 2.151 157.574 279.189 ;
+        RECT  151.63 2.151 152.174 279.189 ;
+        RECT  146.23 2.151 146.774 279.189 ;
+        RECT  140.83 2.151 141.374 279.189 ;
+        RECT  135.43 2.151 135.974 279.189 ;
+        RECT  130.03 2.151 130.574 279.189 ;
+        RECT  124.63 2.151 125.174 279.189 ;
+        RECT  119.23 2.151 119.774 279.189 ;
+        RECT  113.83 2.151 114.374 279.189 ;
+        RECT  108.43 2.151 108.974 279.189 ;
+        RECT  103.03 2.151 103.574 279.189 ;
+        RECT  97.63 2.151 98.174 279.189 ;
+        RECT  92.23 2.151 92.774 279.189 ;
+        RECT  86.83 2.151 87.374 279.189 ;
+        RECT  81.43 2.151 81.974 279.189 ;
+        RECT  76.03 2.151 76.574 279.189 ;
+        RECT  70.63 2.151 71.174 279.189 ;
+        RECT  65.23 2.151 65.774 279.189 ;
+        RECT  59.83 2.151 60.374 279.189 ;
+        RECT  54.43 2.151 54.974 279.189 ;
+        RECT  49.03 2.151 49.574 279.189 ;
+        RECT  43.63 2.151 44.174 279.189 ;
+        RECT  38.23 2.151 38.774 279.189 ;
+        RECT  32.83 2.151 33.374 279.189 ;
+        RECT  27.43 2.151 27.974 279.189 ;
+        RECT  22.03 2.151 22.574 279.189 ;
+        RECT  16.63 2.151 17.174 279.189 ;
+        RECT  11.23 2.151 11.774 279.189 ;
+        RECT  5.83 2.151 6.374 279.189 ;
     END
   END VDD
   PIN VSS
@@ -1446,67 +1446,67 @@ MACRO fext
     USE GROUND ;
     PORT
       LAYER M7 ;
-        RECT  170.53 2.151 171.074 278.919 ;
-        RECT  165.13 2.151 165.674 278.919 ;
-        RECT  159.73 2.151 160.274 278.919 ;
-        RECT  154.33 2.151 154.874 278.919 ;
-        RECT  148.93 2.151 149.474 278.919 ;
-        RECT  143.53 2.151 144.074 278.919 ;
-        RECT  138.13 2.151 138.674 278.919 ;
-        RECT  132.73 2.151 133.274 278.919 ;
-        RECT  127.33 2.151 127.874 278.919 ;
-        RECT  121.93 2.151 122.474 278.919 ;
-        RECT  116.53 2.151 117.074 278.919 ;
-        RECT  111.13 2.151 111.674 278.919 ;
-        RECT  105.73 2.151 106.274 278.919 ;
-        RECT  100.33 2.151 100.874 278.919 ;
-        RECT  94.93 2.151 95.474 278.919 ;
-        RECT  89.53 2.151 90.074 278.919 ;
-        RECT  84.13 2.151 84.674 278.919 ;
-        RECT  78.73 2.151 79.274 278.919 ;
-        RECT  73.33 2.151 73.874 278.919 ;
-        RECT  67.93 2.151 68.474 278.919 ;
-        RECT  62.53 2.151 63.074 278.919 ;
-        RECT  57.13 2.151 57.674 278.919 ;
-        RECT  51.73 2.151 52.274 278.919 ;
-        RECT  46.33 2.151 46.874 278.919 ;
-        RECT  40.93 2.151 41.474 278.919 ;
-        RECT  35.53 2.151 36.074 278.919 ;
-        RECT  30.13 2.151 30.674 278.919 ;
-        RECT  24.73 2.151 25.274 278.919 ;
-        RECT  19.33 2.151 19.874 278.919 ;
-        RECT  13.93 2.151 14.474 278.919 ;
-        RECT  8.53 2.151 9.074 278.919 ;
-        RECT  3.13 2.151 3.674 278.919 ;
+        RECT  170.53 2.151 171.074 279.189 ;
+        RECT  165.13 2.151 165.674 279.189 ;
+        RECT  159.73 2.151 160.274 279.189 ;
+        RECT  154.33 2.151 154.874 279.189 ;
+        RECT  148.93 2.151 149.474 279.189 ;
+        RECT  143.53 2.151 144.074 279.189 ;
+        RECT  138.13 2.151 138.674 279.189 ;
+        RECT  132.73 2.151 133.274 279.189 ;
+        RECT  127.33 2.151 127.874 279.189 ;
+        RECT  121.93 2.151 122.474 279.189 ;
+        RECT  116.53 2.151 117.074 279.189 ;
+        RECT  111.13 2.151 111.674 279.189 ;
+        RECT  105.73 2.151 106.274 279.189 ;
+        RECT  100.33 2.151 100.874 279.189 ;
+        RECT  94.93 2.151 95.474 279.189 ;
+        RECT  89.53 2.151 90.074 279.189 ;
+        RECT  84.13 2.151 84.674 279.189 ;
+        RECT  78.73 2.151 79.274 279.189 ;
+        RECT  73.33 2.151 73.874 279.189 ;
+        RECT  67.93 2.151 68.474 279.189 ;
+        RECT  62.53 2.151 63.074 279.189 ;
+        RECT  57.13 2.151 57.674 279.189 ;
+        RECT  51.73 2.151 52.274 279.189 ;
+        RECT  46.33 2.151 46.874 279.189 ;
+        RECT  40.93 2.151 41.474 279.189 ;
+        RECT  35.53 2.151 36.074 279.189 ;
+        RECT  30.13 2.151 30.674 279.189 ;
+        RECT  24.73 2.151 25.274 279.189 ;
+        RECT  19.33 2.151 19.874 279.189 ;
+        RECT  13.93 2.151 14.474 279.189 ;
+        RECT  8.53 2.151 9.074 279.189 ;
+        RECT  3.13 2.151 3.674 279.189 ;
     END
   END VSS
   OBS
     LAYER LVTN ;
-     RECT  0 0 175.716 281.07 ;
+     RECT  0 0 175.878 281.34 ;
     LAYER LVTP ;
-     RECT  0 0 175.716 281.07 ;
+     RECT  0 0 175.878 281.34 ;
     LAYER RVTN ;
-     RECT  0 0 175.716 281.07 ;
+     RECT  0 0 175.878 281.34 ;
     LAYER RVTP ;
-     RECT  0 0 175.716 281.07 ;
+     RECT  0 0 175.878 281.34 ;
     LAYER SLVTN ;
-     RECT  0 0 175.716 281.07 ;
+     RECT  0 0 175.878 281.34 ;
     LAYER SLVTP ;
-     RECT  0 0 175.716 281.07 ;
+     RECT  0 0 175.878 281.34 ;
     LAYER M1 ;
-     RECT  0 0 175.716 281.07 ;
+     RECT  0 0 175.878 281.34 ;
     LAYER M2 ;
-     RECT  0 0 175.716 281.07 ;
+     RECT  0 0 175.878 281.34 ;
     LAYER M3 ;
-     RECT  0 0 175.716 281.07 ;
+     RECT  0 0 175.878 281.34 ;
     LAYER M4 ;
-     RECT  0 0 175.716 281.07 ;
+     RECT  0 0 175.878 281.34 ;
     LAYER M5 ;
-     RECT  0 0 175.716 281.07 ;
+     RECT  0 0 175.878 281.34 ;
     LAYER M6 ;
-     RECT  0 0 175.716 281.07 ;
+     RECT  0 0 175.878 281.34 ;
     LAYER M7 ;
-     RECT  0 0 175.716 281.07 ;
+     RECT  0 0 175.878 281.34 ;
   END
 END fext
 END LIBRARY

@@ -37,15 +37,15 @@ if {![info exists ::fext_corner]} {
   set ::fext_corner SS
 }
 array set clock_reference {
-  scan_clk,SS {u_xbar.fwd_word_q[2][40]$_DFFE_PP_/CLK}
-  scan_clk,TT {u_bank[1].u_core.h_buffer[3][24]$_SDFFE_PP0P_/CLK}
-  scan_clk,FF {u_xbar.fwd_word_q[2][16]$_DFFE_PP_/CLK}
+  scan_clk,SS {u_bank[0].u_core.e_buffer[13][6]$_SDFFE_PP0P_/CLK}
+  scan_clk,TT {u_bank[2].u_core.e_buffer[2][30]$_SDFFE_PP0P_/CLK}
+  scan_clk,FF {u_bank[0].u_core.est_words[1][3]$_SDFFE_PP0P_/CLK}
 }
 array set clock_late {
-  scan_clk,SS       390.2  scan_clk,TT       286.0  scan_clk,FF       226.8
+  scan_clk,SS       414.5  scan_clk,TT       301.0  scan_clk,FF       240.1
 }
 array set clock_early {
-  scan_clk,SS       336.3  scan_clk,TT       243.3  scan_clk,FF       196.4
+  scan_clk,SS       353.3  scan_clk,TT       258.0  scan_clk,FF       206.6
 }
 set scan_outside [list -clock scan_clk]
 set data_inputs [get_ports {scan_in[*] clk_sync line_dec[*] line_err[*] line_in_valid

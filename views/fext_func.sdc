@@ -65,20 +65,20 @@ if {![info exists ::fext_corner]} {
   set ::fext_corner SS
 }
 array set clock_reference {
-  clk_reg,SS {u_regs.reg_rdata[7]$_DFFE_PP_/CLK}
-  clk_reg,TT {u_regs.reg_rdata[13]$_DFFE_PP_/CLK}
-  clk_reg,FF spare_ff_reg_0/CLK
-  clk_root,SS {u_bank[3].u_core.x_buffer[15][12]$_SDFFE_PP0P_/CLK}
-  clk_root,TT {u_bank[0].u_core.filter_tag[4][6]$_SDFF_PP0_/CLK}
-  clk_root,FF {u_bank[2].u_core.sum_re[23]$_SDFFE_PP0P_/CLK}
+  clk_reg,SS {u_regs.req_level$_DFFE_PP_/CLK}
+  clk_reg,TT {u_regs.u_ack_sync.q$_SDFF_PP0_/CLK}
+  clk_reg,FF {u_regs.u_ack_sync.q$_SDFF_PP0_/CLK}
+  clk_root,SS {u_xbar.h_word[105]$_DFF_P_/CLK}
+  clk_root,TT {u_bank[2].u_core.y_word[4]$_SDFFE_PP0P_/CLK}
+  clk_root,FF {u_bank[3].u_core.e_buffer[7][16]$_SDFFE_PP0P_/CLK}
 }
 array set clock_late {
-  clk_reg,SS        322.1  clk_reg,TT        245.4  clk_reg,FF        202.4
-  clk_root,SS       323.1  clk_root,TT       241.1  clk_root,FF       198.2
+  clk_reg,SS        322.5  clk_reg,TT        240.8  clk_reg,FF        194.5
+  clk_root,SS       325.0  clk_root,TT       247.1  clk_root,FF       204.4
 }
 array set clock_early {
-  clk_reg,SS        278.4  clk_reg,TT        213.0  clk_reg,FF        176.3
-  clk_root,SS       269.8  clk_root,TT       205.0  clk_root,FF       168.9
+  clk_reg,SS        278.7  clk_reg,TT        208.9  clk_reg,FF        169.4
+  clk_root,SS       278.3  clk_root,TT       209.8  clk_root,FF       174.0
 }
 set root_outside [list -clock clk_root]
 set_input_delay {*}$root_outside -max [expr {444 + $clock_late(clk_root,$::fext_corner)}] [get_ports clk_sync]

@@ -33,15 +33,15 @@ if {![info exists ::fext_corner]} {
   set ::fext_corner SS
 }
 array set clock_reference {
-  scan_clk,SS {u_xbar.fwd_word_q[2][40]$_DFFE_PP_/CLK}
-  scan_clk,TT {u_bank[1].u_core.h_buffer[3][24]$_SDFFE_PP0P_/CLK}
-  scan_clk,FF {u_xbar.fwd_word_q[2][16]$_DFFE_PP_/CLK}
+  scan_clk,SS {u_bank[0].u_core.e_buffer[13][6]$_SDFFE_PP0P_/CLK}
+  scan_clk,TT {u_bank[2].u_core.e_buffer[2][30]$_SDFFE_PP0P_/CLK}
+  scan_clk,FF {u_bank[0].u_core.est_words[1][3]$_SDFFE_PP0P_/CLK}
 }
 array set clock_late {
-  scan_clk,SS       390.2  scan_clk,TT       286.0  scan_clk,FF       226.8
+  scan_clk,SS       414.5  scan_clk,TT       301.0  scan_clk,FF       240.1
 }
 array set clock_early {
-  scan_clk,SS       336.3  scan_clk,TT       243.3  scan_clk,FF       196.4
+  scan_clk,SS       353.3  scan_clk,TT       258.0  scan_clk,FF       206.6
 }
 set scan_outside [list -clock scan_clk]
 set data_inputs [get_ports {scan_in[*] clk_sync line_dec[*] line_err[*] line_in_valid
@@ -54,9 +54,10 @@ set_output_delay {*}$scan_outside -reference_pin [get_pins $clock_reference(scan
 set_output_delay {*}$scan_outside -reference_pin [get_pins $clock_reference(scan_clk,$::fext_corner)] -min 0 $data_outputs
 
 # Resets
-# Bound both resets to one scan_clk period and drop their hold checks. In shift
-# they bypass the synchronizers and reach the synchronous resets directly, and
-# rst_n also reaches the 41 line outputs through the line clamp. The tester
-# holds both still while it shifts.
+# Bound both resets to one scan_clk period and drop their hold checks. As in
+# functional mode the ports are asynchronous and reach only the asynchronous
+# clears of the reset synchronizers, which run on scan_clk here, and rst_n
+# reaches the 41 line outputs through the line clamp. The tester holds both
+# still while it shifts.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
