@@ -24,6 +24,7 @@ module request_view
   logic [45:0] rd_data [NUM_BANKS];
   logic [3:0]  cfg_step;
   logic [3:0]  cfg_leak;
+  logic [3:0]  cfg_mute;
   logic [11:0] cfg_freeze;
   logic [3:0]  rd_term;
   logic [1:0]  rd_bin;
