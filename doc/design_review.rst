@@ -803,7 +803,9 @@ or run is not written or has not run yet.
      - The clamp is closed until the qtr domain leaves reset, and by then
        ``line_pass`` holds the inverse of MUTE, which ``rst_root`` clears.
      - ``make eco2-tests`` reset run, four-state check of the patched RTL in
-       both starts, ``make netlist-reset`` on the ECO layout (run R21)
+       both starts, ``make netlist-reset`` on the ECO layout (run R21); in
+       release 1.4 ``make mute-tests``, ``make fourstate`` and ``make
+       netlist-reset`` (run R24)
    * - E2-4
      - The first patch took the qtr reset synchronizer's output for the
        inverse of ``qtr_open``, because the script compared against the
@@ -828,10 +830,11 @@ or run is not written or has not run yet.
      - ECO 2 uses 86 spares, 38 of them buffers, and leaves 68 of 96 sets
        complete, with a largest distance of 47.1 um to one.
      - Minor
-     - Accepted for this change: the buffers keep the spares' weak outputs
-       and the long new nets off the old paths. A later change has fewer
-       spares near the register port and the west line outputs.
-     - ``make eco2-spares`` (report)
+     - Accepted for ECO 2: the buffers keep the spares' weak outputs and the
+       long new nets off the old paths. Release 1.4 places the spares
+       again, and all 96 sets are complete.
+     - ``make eco2-spares`` (report) at commit ``bfbac13``; ``make
+       check-spares`` in run R24
    * - E2-7
      - The own equivalence check of the ECO layout netlist with the ECO RTL
        ended undecided in run R21: with no synthesis stages in the ECO's
@@ -920,7 +923,9 @@ catches 29 of 30 mutants over all modules and 15 of 20 in control logic,
 above its bars of 85% and 70%, as on the release 1.1 RTL. The six survivors
 are answered below. The buffers' reset clears moved into the always blocks
 of their own gated clocks, so the mutant that sends a clear of ``h_buffer``
-to another word is now number 27 (26 on release 1.1). "Equivalent" means that
+to another word is now number 27 (26 on release 1.1). Run R24 on release
+1.4's RTL gives the same six survivors under the same numbers, and both
+proofs behind the table pass on that RTL. "Equivalent" means that
 no legal input sequence makes an output differ. Sign-off still counts them
 as survivors, and none of them changed the design or the testbench's
 stimulus.

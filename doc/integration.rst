@@ -2,90 +2,40 @@
 Palomar-FEXT integration
 ==========================
 
-fext is one flat hard block of 175.716 x 281.070 um on ASAP7, with 12 SRAM
+fext is one flat hard block of 175.878 x 281.340 um on ASAP7, with 12 SRAM
 macros inside. You place it as a macro in the PHY top, join its supplies from
 M8 and route to its pins at the edges. This guide tells you which views to
-read and how they were made. The figures below are those of release 1.2,
-whose layout a clean checkout's ``make signoff`` rebuilds exactly (runs R17
-and R18), unless they name another run. Release 1.3 changes none of them
-by more than the section below states.
+read and how they were made. The figures below are those of release 1.4,
+from the layout of run R24, which the release run R25 rebuilt exactly from a
+clean checkout, unless they name another run.
 
-Release 1.3
+Release 1.4
 ===========
 
-Release 1.3 is release 1.2 laid out again with 1,712 spare cells spread
-over the core, and ECO 2 is the first change made on it with metal and via
-masks only. For you the base of release 1.3 is release 1.2 with the same
-outline, pins and pin order, the same abstract byte for byte and new timing
-models. The spares draw 0.033 mW.
+Release 1.4 is a new layout of the block from its RTL. The RTL now holds
+MUTE, which release 1.3 added as ECO 2 (interface description, "Muting"),
+and the register port's mended reset decision. What changes for you against
+release 1.3's ECO 2 (configuration ``fext-eco2``):
 
-ECO 2 (configuration ``fext-eco2``) adds MUTE[3:0] in CTRL[11:8] and reads
-ID 0xFE02 (interface description, "Muting"). It is made on release 1.3's
-layout with spare cells and wiring on M2 to M4 alone. The views of the ECO
-layout are in ``views/eco2``.
+- The block is 175.878 x 281.340 um, 0.162 um wider and 0.270 um taller,
+  because the outline follows the netlist. Every pin keeps its edge, layer
+  and group of the edge, but its position and its place in the pin order
+  change: take both from ``fext_pins.csv`` or the abstract.
+- Every view is new: the abstract, the timing models, the standalone
+  constraints, the GDS, the netlists and the parasitics. Time the block with
+  release 1.4's models.
+- The register port sees a falling ``rst_n`` at the second clk_reg edge
+  after the fall, or the third, where release 1.3 saw it at the first. A
+  request acknowledged before that edge completes with its data. The
+  interface description's row "Request pending when ``rst_n`` falls" gives
+  the rule. The minimum reset lengths and the first access after a reset do
+  not change.
+- ID reads 0xFE02 and MUTE works as in ECO 2. The block draws
+  89.22 mW on the workload at TT.
+- The 1,712 spare cells are placed again: all 96 sets are complete.
 
-.. list-table:: Views of ECO 2 against the release 1.3 base
-   :header-rows: 1
-   :widths: 34 16 50
-
-   * - View
-     - Changes
-     - Note
-   * - ``fext.lef``, ``fext_pins.csv``
-     - no
-     - Equal byte for byte: outline, pins, obstructions and pin order
-   * - Feed points (``signoff/fext.feeds.toml``)
-     - no
-     - The grid is untouched
-   * - GDS
-     - yes
-     - Masks V1, M2, V2, M3, V3 and M4 change; M1, the base layers and
-       every mask from V4 up are the base's
-   * - ``fext.v``, ``fext_logic.v``
-     - yes
-     - 86 spare cells are connected; no cell is added, removed, moved or
-       resized
-   * - SPEF
-     - yes
-     - 159 nets are routed again
-   * - ``fext_SS.lib``, ``fext_TT.lib``, ``fext_FF.lib``
-     - yes
-     - Compared at each arc's largest table entry at SS, the clock-to-output
-       arcs of ``line_est`` grow by 117 to 258 ps,
-       since the latest path to each pin now starts at the victim's clk_qtr
-       register, and ``rst_n`` to ``line_est`` by up to 258 ps (bit 38). Both
-       stay within the line budget and the clamp's bound. ``reg_rdata``
-       moves by up to 3.3 ps, ``line_est_valid`` by 24 ps earlier, and the
-       clk_reg minimum period grows by 327 ps, far below 20 ns. Every other
-       arc moves by less than 1.1 ps. Time ECO 2 at the top with these
-       models, not the base's
-   * - ``fext_func.sdc``, ``fext_shift.sdc``, ``fext_capture.sdc``
-     - yes
-     - The clock arrivals as numbers and the registers named in their
-       comments; the constraints are the same
-
-Release 1.2
-===========
-
-Release 1.2 is a new layout of the block from its RTL, with release 1.1's
-line clamp in the RTL and clock gates on the memories and the bank buffers.
-What changes for you against release 1.1:
-
-- The block is 175.716 x 281.070 um, 0.324 um narrower and 0.540 um lower.
-  Every pin keeps its edge, layer and place in the pin order, but its
-  position moves with the outline: take it from ``fext_pins.csv`` or the
-  abstract.
-- The block draws 87.90 mW on the workload at TT, against 118.46 mW.
-- ``fext_func.sdc`` bounds ``rst_n`` to the 41 line outputs with one
-  ``set_max_delay`` and no longer turns the timer's preset and clear arcs
-  on, so it can be read into your session as it is (see "Line clamp bound").
-- The line outputs still read 0 from at most one clk_root period after
-  ``rst_n`` falls, with no clock edge, and the timing models keep the
-  combinational arcs from ``rst_n`` to the line outputs. Do not use the
-  word sampled in the clk_qtr cycle in which ``rst_n`` falls, because the
-  gates fall asynchronously, each at its own time.
-
-Release 1.1 (commit ``29eb09b``) keeps its views in that commit.
+Release 1.3's views and notes are in commit ``bfbac13``, release 1.2's in
+``ed67adc`` and release 1.1's in ``29eb09b``.
 
 Views
 =====
@@ -186,8 +136,9 @@ which is what the block's own constraints amount to. An output budget keeps
 its number and names the register with ``-reference_pin``. The timer credits
 the common part of that register's clock path and the launching register's
 (clock reconvergence pessimism removal), and a plain number can't carry that
-credit. With the late arrival in its place, the register port's outputs read
-5.1 ps better at SS than under the block's own constraints.
+credit. On release 1.2's layout (run R17), with the late arrival in its
+place, the register port's outputs read 5.1 ps better at SS than under the
+block's own constraints.
 
 The files name the block's inner pins (the reference registers, and the gate
 outputs where clk_half and clk_qtr are created), so read them on the flat
@@ -197,7 +148,7 @@ gate whose test enable is held at 1. Leave ``scan_mode`` free when you time
 these modes (and ``scan_en`` too in shift). Only scan_clk is defined there, so
 the clock muxes still pass it alone.
 
-.. list-table:: Reference registers' clock arrivals, late and early, release 1.2 layout (ps)
+.. list-table:: Reference registers' clock arrivals, late and early, release 1.4 layout (ps)
    :header-rows: 1
 
    * - Clock
@@ -207,19 +158,19 @@ the clock muxes still pass it alone.
      - FF
    * - clk_root
      - func
-     - 301.4, 256.0
-     - 228.5, 191.7
-     - 187.9, 158.7
+     - 325.0, 278.3
+     - 247.1, 209.8
+     - 204.4, 174.0
    * - clk_reg
      - func
-     - 304.8, 263.7
-     - 232.5, 202.2
-     - 192.8, 168.0
+     - 322.5, 278.7
+     - 240.8, 208.9
+     - 194.5, 169.4
    * - scan_clk
      - shift, capture
-     - 364.8, 306.8
-     - 266.0, 226.0
-     - 214.1, 181.3
+     - 414.5, 353.3
+     - 301.0, 258.0
+     - 240.1, 206.6
 
 Pins and edges
 ==============
@@ -229,7 +180,7 @@ along the top and bottom edges. The right edge has no pins. The pin order
 numbers the pins of each edge from left to right along the bottom and top
 edges and from bottom to top along the left edge.
 
-.. list-table:: Signal pins by edge, release 1.2
+.. list-table:: Signal pins by edge, release 1.4
    :header-rows: 1
 
    * - Edge
@@ -306,17 +257,17 @@ has only an inverted output, so each chain inverts its data at every flop.
      - Tree
      - Flops each
    * - 0
-     - clk_root, then clk_reg behind a lockup latch
-     - 1,714
-   * - 1 to 9
+     - clk_qtr
+     - 1,360
+   * - 1, 3 to 10
      - clk_root
      - 1,668 or 1,669
-   * - 10 to 14
+   * - 2
+     - clk_root, then clk_reg behind a lockup latch
+     - 1,714
+   * - 11 to 15
      - clk_half
      - 1,816 or 1,817
-   * - 15
-     - clk_qtr
-     - 1,356
 
 Keep-outs
 =========
@@ -412,12 +363,12 @@ The excepted endpoint count is the number of endpoints whose worst path from
 only the worst of each group, because an exception that loosens a path which
 is not the worst of its group leaves the group's figures as they were.
 
-The results below come from the layout of run R16, which the clean build of
-run R17 equals. The clamp worst slack is the worst of all paths from
+The results below come from the own checks of run R24 on release 1.4's
+layout. The clamp worst slack is the worst of all paths from
 ``rst_n`` to a line output, rising or falling. In the test modes it is
-measured against those modes' own reset bound (5000 ps required). Each session took five to seven minutes, four at a time.
+measured against those modes' own reset bound (5000 ps required).
 
-.. list-table:: Clamp exception comparison, layout of run R16
+.. list-table:: Clamp exception comparison, layout of run R24
    :header-rows: 1
 
    * - Mode
@@ -431,45 +382,45 @@ measured against those modes' own reset bound (5000 ps required). Each session t
      - 5
      - yes
      - 41
-     - 701.1
+     - 699.6
    * - func
      - FF
      - 5
      - yes
      - 41
-     - 788.0
+     - 786.6
    * - shift
      - SS
      - 2
      - yes
      - 0
-     - 4812.2
+     - 4810.7
    * - shift
      - FF
      - 2
      - yes
      - 0
-     - 4899.1
+     - 4897.7
    * - capture
      - SS
      - 2
      - yes
      - 0
-     - 4812.2
+     - 4810.7
    * - capture
      - FF
      - 2
      - yes
      - 0
-     - 4899.1
+     - 4897.7
 
 In functional mode the five groups are ``clk_root``, ``clk_half``,
 ``clk_qtr``, ``clk_reg`` and ``path delay``, and in the test modes
 ``scan_clk`` and ``path delay``. The worst clamp path at SS runs from
-``rst_n`` through its input buffer, the gate that makes ``qtr_open``, two
-repeaters and the clamp gate of ``line_est[36]`` to its output buffer, in
-187.8 ps. A falling ``rst_n``, the edge that closes the clamp, has 703.2 ps
-of slack at SS and 789.3 ps at FF.
+``rst_n`` through its input buffer, the gate that makes ``qtr_open``, the
+victim's gate that adds MUTE and the clamp gate of ``line_est[27]`` to its
+output buffer, in 189.3 ps. A falling ``rst_n``, the edge that closes the
+clamp, has 701.5 ps of slack at SS and 787.1 ps at FF.
 
 Two case files show that the check rejects a broader line, each applied on top
 of the functional constraints at SS.

@@ -342,8 +342,7 @@ Registers
    * - 0x07
      - ID
      - r
-     - 0xFE02, the metal revision that adds MUTE. Earlier releases read
-       0xFE01.
+     - 0xFE02, the revision with MUTE. Releases without MUTE read 0xFE01.
    * - others
      -
      -

@@ -1459,8 +1459,8 @@ Muting, counted from the acknowledge.
 
 ``line_est_valid``, the filter, the adaptation, the other victims and the
 output delay do not change, and the clamp still holds all 41 line outputs at
-0 through reset, whatever MUTE holds. The ID register reads 0xFE02 from this
-metal revision on, where earlier releases read 0xFE01.
+0 through reset, whatever MUTE holds. The ID register reads 0xFE02, where
+releases without MUTE read 0xFE01.
 
 Release 1.2: power recovery
 ===========================
@@ -1746,16 +1746,13 @@ ahead of the nearest chain flop of that tree, so the chain gains one flop
 and one inversion. The shift simulation traces the chains from the final
 netlist, so it runs at the new lengths.
 
-Release 1.3: ECO 2
-==================
+Release 1.4: MUTE in the sources
+================================
 
-ECO 2 makes CTRL[11:8] into MUTE[3:0] and sets ID to 0xFE02, as a change of
-metal and vias only on release 1.3's routed layout. The interface
-description gives the function, and the change lives in the patch set
-``eco/eco2``.
-
-Logic
------
+Release 1.4 has MUTE in the RTL and lays it out in a new run, together with
+the register port's reset mend (see Resets). Release 1.3 made the same
+function as ECO 2, a change of metal and vias on its spare cells, which
+commit ``bfbac13`` and the patch set ``eco/eco2`` describe.
 
 MUTE is four clk_root registers beside CTRL, written with it and cleared by
 ``rst_root``. Each bit passes through one clk_qtr register, ``line_pass``,
@@ -1766,68 +1763,6 @@ qtr domain leaves reset, and by then it holds the inverse of MUTE. The
 root-to-qtr path is an ordinary path between related clocks, timed over one
 clk_root period, and needs no exception.
 
-MUTE and the ID's new low bits are read on the clk_reg side of the register
-port, where ``reg_rdata`` takes ``root_rdata``. The root side's read path to
-``root_rdata`` had about 110 ps to spare, less than two spare gates and the
-wire to the nearest spare set take, while the clk_reg side has a 20 ns
-period. The root side still reads CTRL[11:8] as 0 and ID as 0xFE01, and the
-clk_reg side ORs MUTE into bits 11 to 8 of a CTRL read and sets bits 1 and 0
-of an ID read to 10. MUTE then crosses from clk_root to clk_reg like
-``root_rdata``: it changes only when the root side serves a CTRL write or
-resets, and no write can be served while a read is in flight, so it is still
-when the clk_reg side takes it after the synchronized acknowledge. The
-existing bound of one clk_reg period on clk_root to clk_reg paths covers it.
-
-.. list-table:: ECO 2 on spare cells
-   :header-rows: 1
-   :widths: 32 68
-
-   * - Function
-     - Spare cells
-   * - MUTE[p] register
-     - One clk_root spare flop, an AO22 that selects the written bit or the
-       held one with an inverter for the select's other phase, and a NOR2
-       that clears it on ``rst_root``, all from the set nearest the flop
-   * - ``line_pass[p]``
-     - One clk_qtr spare flop, its D on the inverse output of MUTE[p]
-   * - Victim clamp
-     - A NOR2 of the inverse of ``qtr_open`` and the register's inverse
-       output, which drives the ten gates' open inputs. Where a gate's open
-       net runs on M5, an AND2 gates its data input instead
-   * - Read back of MUTE
-     - A NOR2 of the CTRL read select and MUTE[p], ORed into the D input of
-       ``reg_rdata[8+p]``
-   * - ID 0xFE02
-     - An AND2 that clears ``reg_rdata[0]`` and an OR2 that sets
-       ``reg_rdata[1]`` on an ID read
-   * - Read selects
-     - NAND2 and inverter chains that join the existing decodes of the
-       address, the read bit, the port state, the acknowledge and the two
-       resets
-   * - Long nets
-     - A spare buffer beside the driver of any net with a load more than
-       30 um away, and one every 60 um along the way
-
-The change is found in the routed netlist by function, not by name.
-``scripts/eco2_patch.py`` simulates the netlist on random register states,
-biased so that every address decode is often true, and finds the nets that
-carry the CTRL write enable, the decodes that the read selects are made of,
-the root reset and the clamp's open signal. It takes the nearest free spare
-of each kind, buffers the far loads, and stitches each new flop into the
-chain of its own tree ahead of the nearest chain flop. It refuses to touch a
-net whose wiring reaches M5, since every net that gains or loses a pin is
-routed again. The equivalence check of the routed netlist against the
-synthesized ECO RTL then proves the result, register by register.
-
-Routing
--------
-
-Every net that gains or loses a pin loses its wiring and is routed again on
-M2 to M4. The router moves neighbouring wires when it routes, whatever their
-status, so it runs in a scratch session read from the edited DEF in which
-every other net is a special net whose shapes are exactly its old wires.
-The changed nets' new wiring is then put into the edited database, and the
-router's check runs over the whole block. ``make eco2-wiring`` compares the
-result with the base: every unchanged net must keep its wiring and
-connections, and no shape or via may be added or removed on M5 to M9 or V4
-to V9.
+A CTRL read returns MUTE, and an ID read 0xFE02, through the root side's
+read path into ``root_rdata`` like every other register, so the port
+captures nothing that a root reset can change (see Resets).
