@@ -64,8 +64,8 @@
    "rtl/models/fakeram_32x46.sv",
    "rtl/models/fakeregfile_32x46.sv",
    "rtl/models/fakeregfile_64x64.sv",
-   "tb/mute/fext_model.sv",
-   "tb/mute/fext_tb.sv"
+   "tb/fext_model.sv",
+   "tb/fext_tb.sv"
   ],
   "inc": [],
   "data": [],
@@ -86,7 +86,7 @@
   ]
  },
  "spec": "doc/plan.rst",
- "model": "tb/mute/fext_model.sv",
+ "model": "tb/fext_model.sv",
  "macros": [
   "fakeram_32x46",
   "fakeregfile_32x46",

@@ -27,5 +27,5 @@ rtl/fext_xform_twiddle.sv
 rtl/models/fakeram_32x46.sv
 rtl/models/fakeregfile_32x46.sv
 rtl/models/fakeregfile_64x64.sv
-tb/mute/fext_model.sv
-tb/mute/fext_tb.sv
+tb/fext_model.sv
+tb/fext_tb.sv

@@ -215,6 +215,18 @@ package fext_model_pkg;
       return {im, re};
     endfunction
 
+    // Line word at the pins, with the victims that MUTE selects at 0
+    static function logic [39:0] mute_word(logic [39:0] est, logic [3:0] mute);
+      logic [39:0] word;
+      word = est;
+      for (int p = 0; p < fext_math::span4; p++) begin
+        if (mute[p]) begin
+          word[10 * p +: 10] = '0;
+        end
+      end
+      return word;
+    endfunction
+
     // Window of one term: 16 taps kept
     static function void window_term(input cplx_t v[16], output cplx_t w[16]);
       cplx_t scaled[16];
@@ -391,6 +403,7 @@ package fext_model_pkg;
     int           num_banks;
     int           step_shift;
     int           leak_shift;
+    int           mute;
     int           freeze;
     int           coef_sel;
     cplx_t        w[];
@@ -428,6 +441,7 @@ package fext_model_pkg;
       c = new(num_banks);
       c.step_shift = step_shift;
       c.leak_shift = leak_shift;
+      c.mute = mute;
       c.freeze = freeze;
       c.coef_sel = coef_sel;
       c.w = w;
@@ -450,7 +464,7 @@ package fext_model_pkg;
     endfunction
 
     function bit same_state(fext_model o);
-      if (o.step_shift != step_shift || o.leak_shift != leak_shift || o.freeze != freeze) begin
+      if (o.step_shift != step_shift || o.leak_shift != leak_shift || o.mute != mute || o.freeze != freeze) begin
         return 0;
       end
       if (o.rounds != rounds || o.window_pending != window_pending || o.block_number != block_number) begin
@@ -486,6 +500,7 @@ package fext_model_pkg;
     function void reset(longint now);
       step_shift = 3;
       leak_shift = 4;
+      mute = 0;
       freeze = 0;
       coef_sel = 0;
       rounds = 0;
@@ -508,6 +523,7 @@ package fext_model_pkg;
         0: begin
           step_shift = data & 15;
           leak_shift = (data >> 4) & 15;
+          mute = (data >> 8) & 15;
         end
         1: freeze = data & 32'hfff;
         2: coef_sel = data & 32'hff;
@@ -516,7 +532,7 @@ package fext_model_pkg;
     endfunction
 
     function int ctrl_value();
-      return (leak_shift << 4) | step_shift;
+      return (mute << 8) | (leak_shift << 4) | step_shift;
     endfunction
 
     function cplx_t word(int t, int k);
