@@ -18,16 +18,23 @@ run R15, before the change was laid out. RV-5 to RV-7 are findings of a
 review of release 1.2, and the SP and E2 rows are what the work on release
 1.3's spare cells and ECO 2 found, by its own runs and by the independent
 verification of the ECO's testbench. The RP rows are faults of the register
-port's reset decision, found in release 1.3 and mended in release 1.4.
+port's reset decision, found in release 1.3 and mended in release 1.4, and
+the SB row is a fault of how the sign-off bench was named.
 Every row gives the fix now in the design plan and the test or run that
 covers it.
 
-The testbench has eight tests: workload, converge, resets, regs, framing,
-sync, window and scan. Sign-off runs each of them once and repeats workload,
-resets, regs and framing with a second seed, which makes twelve runs, the
-most that sign-off takes. Every run passes in Verilator, and sign-off's bench
+The sign-off bench is the locked testbench and model, ``tb/fext_tb.sv`` and
+``tb/fext_model.sv``, which the project does not change and sign-off's lock
+check compares with the locked copies. The testbench has eight tests:
+workload, converge, resets, regs, framing, sync, window and scan, and five
+MUTE tests: mute_regs, mute_idle, mute_victims, mute_block and mute_reset.
+Sign-off runs each of the eight once and repeats workload, resets, regs and
+framing with a second seed, which makes twelve runs, the most that sign-off
+takes; the second regs run goes on to the five MUTE tests. Sign-off's bench
 check passes with ``bench_root_cycles_per_block`` 89 and
-``bench_latency_qtr_cycles`` 52. Every run compares each valid estimate and
+``bench_latency_qtr_cycles`` 52 (run R26), the eight tests pass in Verilator
+with the bench monitors, and ``make mute-tests`` runs the five MUTE tests
+one by one on the same bench. Every run compares each valid estimate and
 each coefficient read with the reference model. The window test took the
 place of a second seed of the sync test, which caught no mutant of its own.
 "Planned" means that the test
@@ -438,8 +445,10 @@ or run is not written or has not run yet.
        with no clock edge (EC rows). Every domain is still reset at its first
        two edges after the release.
      - Clamp reset testbench and four-state run with the counter forced full
-       at time 0 (``make clamp-tests``, ``make fourstate``, pass; seven bad
-       clamps rejected by ``make clamp-cases``), the same on the final
+       at time 0 (``make clamp-tests``, ``make fourstate``, pass; ``make
+       clamp-cases`` rejected seven bad clamps up to release 1.3, and six
+       on release 1.4's RTL, where ``clamp_valid_only`` no longer applies),
+       the same on the final
        netlist (``make netlist-reset``), sign-off's bench and gate-level runs
        with the port check. Closed.
    * - CL-4
@@ -595,8 +604,9 @@ or run is not written or has not run yet.
        full at time 0, and a port check in the bench holds the pins at 0
        from one root period after ``rst_n`` falls.
      - ``make clamp-tests`` and ``make fourstate`` with the counter full
-       (pass), ``make clamp-cases`` (seven bad clamps rejected, the tied-open
-       one included), and on the netlist ``make netlist-reset`` (RV-1). The
+       (pass), ``make clamp-cases`` (seven bad clamps rejected up to release
+       1.3, the tied-open one included; six on release 1.4's RTL, the
+       tied-open one still included), and on the netlist ``make netlist-reset`` (RV-1). The
        proof from any state that the reviewer proposed was not written.
    * - RV-1
      - The bench's port check of the clamp (``line_est_valid || line_est !=
@@ -914,6 +924,22 @@ or run is not written or has not run yet.
        line clamp is gates alone.
      - Reading every use of the reset synchronizers' outputs in the RTL;
        ``make port-reset`` covers the register port only
+   * - SB-1
+     - A sign-off bench that is a generated, patched copy of the locked
+       testbench and model leaves the lock check guarding files that no
+       check runs: a change to the patch could weaken any check of the bench
+       unseen by the lock check.
+     - Serious
+     - The locked testbench and model carry the MUTE tests and the 0xFE02
+       ID. ``design.json`` and ``tb/fext_bench.f`` name ``tb/fext_tb.sv``
+       and ``tb/fext_model.sv``, and the build makes no copy of them. The
+       own checks that compile the bench's files read these same files: the
+       bench monitors and the MUTE runs, which run the bench, and the
+       clamp's and the netlist's reset runs, which take its model.
+     - Sign-off lock, design, bench, mutants, coverage and gatesim (run
+       R26); ``make
+       monitors``, ``make mute-tests``, ``make clamp-tests`` and ``make
+       netlist-reset`` (run R26)
 
 Mutant survivors
 ================

@@ -30,7 +30,8 @@ release 1.3's ECO 2 (configuration ``fext-eco2``):
   interface description's row "Request pending when ``rst_n`` falls" gives
   the rule. The minimum reset lengths and the first access after a reset do
   not change.
-- ID reads 0xFE02 and MUTE works as in ECO 2. The block draws
+- ID reads 0xFE02 and MUTE works as in ECO 2. Sign-off's bench, the
+  locked testbench and model, checks both (run R26). The block draws
   89.22 mW on the workload at TT.
 - The 1,712 spare cells are placed again: all 96 sets are complete.
 

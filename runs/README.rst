@@ -279,12 +279,23 @@ that decided something.
      - 0
      - 26,001
      - 178,206 placed
+   * - R26
+     - ``d8f6171``
+     - sign-off's RTL and bench checks and the gate-level runs with the
+       locked bench; no new layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 A record in this folder accompanies each run, under the run's name and
 title: R1, flow bring-up; R2, first synthesis of the full design; R3,
 placement without setup repair; R4, placement with setup repair; R5, first
 routed design and its whole sign-off run; R6, port buffers and faster
 clock trees; R7, three like clock gates start the trees; R8, power grid sized
-from its current, and a whole sign-off; R9, the closing and release run; R10, the reproducible release 1.0.1; R11, ECO 1 on the release layout; R12, ECO 1 signed off with the capture mode; R13, both configurations from a clean clone; R14, release 1.1 by make signoff from a clean clone; R15, power breakdown of release 1.1; R16, the power measures laid out and signed off; R17 and R18, release 1.2 from a clean clone; R19, every excepted endpoint of release 1.2 listed by exception, mode and corner; R20, release 1.3's base with spare cells signed off and recorded; R21, ECO 2 signed off and recorded, with the worst paths of both configurations; R22, the first release run of release 1.3; R23, the release run of release 1.3, with the worst paths of both configurations; R24, release 1.4 laid out from its sources and recorded; R25, the release run of release 1.4. From R5 on, timing is after
+from its current, and a whole sign-off; R9, the closing and release run; R10, the reproducible release 1.0.1; R11, ECO 1 on the release layout; R12, ECO 1 signed off with the capture mode; R13, both configurations from a clean clone; R14, release 1.1 by make signoff from a clean clone; R15, power breakdown of release 1.1; R16, the power measures laid out and signed off; R17 and R18, release 1.2 from a clean clone; R19, every excepted endpoint of release 1.2 listed by exception, mode and corner; R20, release 1.3's base with spare cells signed off and recorded; R21, ECO 2 signed off and recorded, with the worst paths of both configurations; R22, the first release run of release 1.3; R23, the release run of release 1.3, with the worst paths of both configurations; R24, release 1.4 laid out from its sources and recorded; R25, the release run of release 1.4; R26, sign-off's RTL and bench checks with the locked bench, which carries MUTE. From R5 on, timing is after
 extraction with propagated clocks, and the cells are counted without fill and
 taps.
